@@ -16,6 +16,9 @@ export SDC_FILE = constraints/sesia_fcp_func.sdc
 # floorplan can name u_clock_gen/u_half_mux and the banks as in the RTL.
 export SYNTH_HIER_SEPARATOR = /
 
+# Stock synthesis, then memory flip-flops renamed to the RTL's words and bits
+export SYNTH_SCRIPT = flow/synth.tcl
+
 # Macros
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32

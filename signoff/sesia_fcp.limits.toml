@@ -103,3 +103,9 @@ min = 204.8
 [[goal]]
 figure = "bench_max_slot_latency_cycles"
 max = 12
+
+# Frozen outline: die 117.72 x 235.44 um, the 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 27715
+max = 27717
