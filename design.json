@@ -70,7 +70,7 @@
       "+test=resync",
       "+test=ecc",
       "+test=swap",
-      "+test=pacing",
+      "+test=pacing,credit_order",
       "+test=credits,ring_share",
       "+test=axi",
       "+test=timejump,cut_packet"

@@ -346,6 +346,10 @@ module sesia_fcp_tb;
   int     returns_in_reset;
   bit     bus_probe_refused;
   bit     clear_follow_check;
+  bit     return_watch_on;
+  longint return_edges [$];
+  int     return_circuits [$];
+  int     return_counts [$];
 
   task automatic half_edge_checks();
     bit transfer;
@@ -445,6 +449,11 @@ module sesia_fcp_tb;
       sender_credits[sample_credit_circuit] += int'(sample_credit_count);
       if (!ready_blocked)
         model.credit_return(int'(sample_credit_circuit), int'(sample_credit_count));
+      if (return_watch_on) begin
+        return_edges.push_back(core_edge);
+        return_circuits.push_back(int'(sample_credit_circuit));
+        return_counts.push_back(int'(sample_credit_count));
+      end
     end
     if (model_checks_on && !ready_blocked)
       model.credit_check(core_edge);
@@ -1764,48 +1773,91 @@ module sesia_fcp_tb;
     finish_run();
   endtask
 
-  // Sync pulses under traffic, with a core reset alone in between
+  // Sync pulses under traffic. The bench keeps its own divided clocks from the first pulse after
+  // the chip reset, so a phase that moved would show as a clk_half output changing between
+  // clk_half edges, or as a judged slot whose first flit is not at b+2 of the bench's clk_qtr edge.
+  int resync_misses;
+
+  task automatic resync_pulse(int offset);
+    longint flits_before;
+    longint words_before;
+    int judged_before;
+    flits_before = mac_flits_total;
+    words_before = words_sent;
+    send_sync(offset);
+    if (offset != 0)
+      resync_misses++;
+    wait_core(64);
+    if (mac_flits_total == flits_before || words_sent == words_before)
+      fail($sformatf("no traffic in the 64 core cycles after the sync pulse of offset %0d (%0d flits, %0d words)",
+                     offset, mac_flits_total - flits_before, words_sent - words_before));
+    wait_core(64);
+    judged_before = model.judged_slots;
+    wait_core(192);
+    if (model.judged_slots < judged_before + 2)
+      fail($sformatf("only %0d slots judged for latency after the sync pulse of offset %0d",
+                     model.judged_slots - judged_before, offset));
+    @(half_tick);
+    expect_counter(ADDR_SYNC_MISS, resync_misses, "SYNC_MISS");
+    expect_register(ADDR_STATUS, 32'h8, 32'h8);
+  endtask
+
   task automatic run_resync();
+    int offsets [$];
     select_circuits(1, 4, 7);
-    bring_up(4, 8, 16, 32, 64, 96, 0);
+    bring_up(4, 8, 16, 32, 64, 256, 0);
     set_packets(1, 8, -1);
     traffic(1);
     wait_core(400);
+    resync_misses = 0;
 
-    send_sync(0);
-    wait_core(64);
-    @(half_tick);
-    expect_counter(ADDR_SYNC_MISS, 0, "SYNC_MISS");
-    for (int offset = 1; offset < 4; offset++) begin
-      send_sync(offset);
-      wait_core(64);
-      @(half_tick);
-      expect_counter(ADDR_SYNC_MISS, offset, "SYNC_MISS");
-    end
-    send_sync(0);
-    wait_core(64);
-    @(half_tick);
-    expect_counter(ADDR_SYNC_MISS, 3, "SYNC_MISS");
-    expect_register(ADDR_STATUS, 32'h8, 32'h8);
+    // agreeing and disagreeing pulses, each disagreeing offset twice
+    offsets = {0, 1, 2, 3, 0, 3, 2, 1, 0};
+    foreach (offsets[i])
+      resync_pulse(offsets[i]);
+    if (model.drops != 0 || model.lost_flits != 0)
+      fail($sformatf("the model expects %0d drops and %0d lost flits from pulses alone", model.drops, model.lost_flits));
+    expect_counter(ADDR_DROPS, 0, "DROPS");
+    expect_counter(ADDR_LOST_FLITS, 0, "LOST_FLITS");
 
+    // pulses during a core reset alone are checked as usual
     @(core_tick);
     assert_resets(1, 0, 0);
-    wait_core(CORE_RESET_CYCLES + 8);
+    wait_core(8);
+    send_sync(0);
+    wait_core(8);
+    send_sync(1);
+    resync_misses++;
+    wait_core(CORE_RESET_CYCLES - 8);
     release_resets();
     @(half_tick);
     wait_clear(600);
     wait_core(200);
-    send_sync(0);
-    wait_core(64);
+    resync_pulse(0);
+    resync_pulse(2);
+
+    // half and qtr resets alone keep the phase, the lock and SYNC_MISS
+    @(core_tick);
+    assert_resets(0, 1, 0);
+    wait_core(HALF_RESET_CYCLES + 8);
+    release_resets();
     @(half_tick);
-    expect_counter(ADDR_SYNC_MISS, 3, "SYNC_MISS");
-    send_sync(2);
-    wait_core(64);
-    @(half_tick);
-    expect_counter(ADDR_SYNC_MISS, 4, "SYNC_MISS");
-    expect_register(ADDR_STATUS, 32'h8, 32'h8);
+    wait_clear(600);
+    wait_core(200);
+    resync_pulse(3);
+    resync_pulse(0);
+    @(core_tick);
+    assert_resets(0, 0, 1);
+    wait_core(QTR_RESET_CYCLES + 8);
+    release_resets();
+    wait_tracker_lock();
+    wait_core(400);
+    resync_pulse(1);
+    resync_pulse(0);
+
     wait_core(300);
     drain(4000);
+    check_lost_flits();
     finish_run();
   endtask
 
@@ -2486,6 +2538,81 @@ module sesia_fcp_tb;
     finish_run();
   endtask
 
+  // Return order after an enable, with every ring below 8 words so that no circuit is urgent.
+  // Each ring circuit must get its whole ring back in one return, in round-robin order and in
+  // consecutive clk_half cycles, since a turn given to a circuit with nothing pending wastes a
+  // cycle of the credit output. Each circuit is left without a ring in two of the three layouts.
+  task automatic check_return_order(int layout);
+    int ring_circuits [$];
+    int next;
+    int position;
+    foreach (active_circuits[i])
+      if (model.ring_size[active_circuits[i]] > 0)
+        ring_circuits.push_back(active_circuits[i]);
+    if (return_circuits.size() != ring_circuits.size()) begin
+      fail($sformatf("layout %0d: %0d credit returns after the enable, expected one for each of %0d rings",
+                     layout, return_circuits.size(), ring_circuits.size()));
+      return;
+    end
+    position = -1;
+    foreach (ring_circuits[i])
+      if (ring_circuits[i] == return_circuits[0])
+        position = i;
+    if (position < 0) begin
+      fail($sformatf("layout %0d: first return is for circuit %0d, which has no ring", layout, return_circuits[0]));
+      return;
+    end
+    foreach (return_circuits[i]) begin
+      next = ring_circuits[(position + i) % ring_circuits.size()];
+      if (return_circuits[i] != next)
+        fail($sformatf("layout %0d: return %0d is for circuit %0d, round robin gives circuit %0d",
+                       layout, i, return_circuits[i], next));
+      else if (return_counts[i] != model.ring_size[next])
+        fail($sformatf("layout %0d: circuit %0d got %0d credits in one return, its ring holds %0d",
+                       layout, next, return_counts[i], model.ring_size[next]));
+      if (i > 0 && return_edges[i] != return_edges[i - 1] + 2)
+        fail($sformatf("layout %0d: %0d idle clk_half cycles between the returns of circuits %0d and %0d while credits were pending",
+                       layout, (return_edges[i] - return_edges[i - 1]) / 2 - 1, return_circuits[i - 1], return_circuits[i]));
+    end
+  endtask
+
+  task automatic run_credit_order();
+    chip_reset(40);
+    select_circuits(0, 1, model.circuits);
+    for (int layout = 0; layout < 3; layout++) begin
+      int expected;
+      int returned;
+      longint deadline;
+      ring_override.delete();
+      expected = 0;
+      for (int c = 0; c < model.circuits; c++) begin
+        ring_override[c] = (c % 3 == layout) ? 1 + (c / 3) % 7 : 0;
+        expected += ring_override[c];
+      end
+      if (layout > 0)
+        enable_port(0);
+      configure_port(2, 8, 0, 32, 64);
+
+      return_edges.delete();
+      return_circuits.delete();
+      return_counts.delete();
+      return_watch_on = 1;
+      enable_port(1);
+      deadline = core_edge + 4 * (model.circuits + 8) + 400;
+      do begin
+        @(half_tick);
+        returned = 0;
+        foreach (return_counts[i])
+          returned += return_counts[i];
+      end while (returned < expected && core_edge < deadline);
+      wait_half(8);
+      return_watch_on = 0;
+      check_return_order(layout);
+    end
+    drain(4000);
+    finish_run();
+  endtask
+
   //--------------------------------------------------------------------------
   // A packet cut at a lost boundary
   //--------------------------------------------------------------------------
@@ -3056,6 +3183,10 @@ module sesia_fcp_tb;
     quiet_failed = 0;
     quiet_reason = "";
     clear_follow_check = 0;
+    return_watch_on = 0;
+    return_edges.delete();
+    return_circuits.delete();
+    return_counts.delete();
     drive_bus();
   endtask
 
@@ -3089,7 +3220,7 @@ module sesia_fcp_tb;
         run_reset_min();
       end
       "resync": begin
-        watchdog_cycles = 20000;
+        watchdog_cycles = 40000;
         watchdog_deadline = core_edge + watchdog_cycles;
         run_resync();
       end
@@ -3142,6 +3273,11 @@ module sesia_fcp_tb;
         watchdog_cycles = 30000;
         watchdog_deadline = core_edge + watchdog_cycles;
         run_sync_first();
+      end
+      "credit_order": begin
+        watchdog_cycles = 30000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_credit_order();
       end
       "reset_assert": begin
         watchdog_cycles = 60000;
