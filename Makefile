@@ -11,7 +11,7 @@ export FLOW_BUILD
 
 OPENROAD = openroad -threads $(NUM_CORES) -exit -no_splash
 # Routing and fill run at a thread count of their own, pinned so that runs repeat.
-ROUTE_CORES ?= 14
+ROUTE_CORES ?= 8
 OPENROAD_ROUTE = openroad -threads $(ROUTE_CORES) -exit -no_splash
 FLOW_SETTINGS = flow/settings.tcl
 SDC_FILES = constraints/sesia_fcp_common.sdc constraints/sesia_fcp_func.sdc
@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   VERILOG_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 SYNTH_ODB = $(FLOW_BUILD)/orfs/results/asap7/sesia_fcp/base/1_synth.odb
 
-$(STAMPS)/synth: $(RTL_FILES) flow/config.mk $(SDC_FILES) FORCE
+$(STAMPS)/synth: $(RTL_FILES) flow/config.mk flow/synth.tcl $(SDC_FILES) FORCE
 	$(call write_stamp,$(CIRCUITS) $(DONT_USE_CELLS))
 
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -55,8 +55,11 @@ $(SYNTH_ODB): $(STAMPS)/synth
 synth: $(SYNTH_ODB)
 
 # Floorplan
+MACRO_ARRANGEMENT ?= rows
+export MACRO_ARRANGEMENT
+
 $(STAMPS)/floorplan: $(SYNTH_ODB) flow/floorplan.tcl $(FLOW_SETTINGS) FORCE
-	$(call write_stamp)
+	$(call write_stamp,$(MACRO_ARRANGEMENT))
 
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log > /dev/null
@@ -94,18 +97,8 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place
 .PHONY: place
 place: $(FLOW_BUILD)/place.odb
 
-# Scan chains
-$(STAMPS)/stitch: $(FLOW_BUILD)/place.odb flow/stitch.tcl $(FLOW_SETTINGS) FORCE
-	$(call write_stamp)
-
-$(FLOW_BUILD)/stitch.odb: $(STAMPS)/stitch
-	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(FLOW_BUILD)/logs/stitch.log > /dev/null
-
-.PHONY: stitch
-stitch: $(FLOW_BUILD)/stitch.odb
-
 # Clock trees
-$(STAMPS)/cts: $(FLOW_BUILD)/stitch.odb flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(STAMPS)/cts: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts
@@ -114,8 +107,32 @@ $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts
 .PHONY: cts
 cts: $(FLOW_BUILD)/cts.odb
 
+# Scan chains, stitched by clock tree leaf
+$(STAMPS)/stitch: $(FLOW_BUILD)/cts.odb flow/stitch.tcl $(FLOW_SETTINGS) FORCE
+	$(call write_stamp)
+
+$(FLOW_BUILD)/stitch.odb: $(STAMPS)/stitch
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(FLOW_BUILD)/logs/stitch.log > /dev/null
+
+.PHONY: stitch
+stitch: $(FLOW_BUILD)/stitch.odb
+
+# Repair on propagated clocks: setup at both corners, then hold at each
+# corner alone
+$(STAMPS)/repair: $(FLOW_BUILD)/stitch.odb flow/repair.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(call write_stamp)
+
+$(FLOW_BUILD)/repair.odb: $(STAMPS)/repair
+	REPAIR_PASS=setup $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_setup.log > /dev/null
+	REPAIR_PASS="hold BC" $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_hold_BC.log > /dev/null
+	REPAIR_PASS="hold WC" $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_hold_WC.log > /dev/null
+	cp $(FLOW_BUILD)/repair_hold_WC.odb $@
+
+.PHONY: repair
+repair: $(FLOW_BUILD)/repair.odb
+
 # Routing
-$(STAMPS)/route: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(STAMPS)/route: $(FLOW_BUILD)/repair.odb flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route
@@ -124,8 +141,20 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route
 .PHONY: route
 route: $(FLOW_BUILD)/route.odb
 
+# ECO on the routed database: the last setup and hold misses at each corner
+$(STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+	$(call write_stamp)
+
+$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco
+	ECO_PASS=BC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_BC.log > /dev/null
+	ECO_PASS=WC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_WC.log > /dev/null
+	cp $(FLOW_BUILD)/eco_WC.odb $@
+
+.PHONY: eco
+eco: $(FLOW_BUILD)/eco.odb
+
 # Fill and final database
-$(STAMPS)/finish: $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/finish: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_SETTINGS) FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/finish
@@ -150,19 +179,143 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 .PHONY: gds
 gds: $(FLOW_BUILD)/6_final.gds
 
-# Hand-off views: LEF, Liberty at SS and FF, netlist, SPEF and both SDCs
-VIEWS = $(FLOW_BUILD)/views
+# Hand-off views
+# Every view is written from one routed database (VIEWS_DB) into one folder
+# (VIEWS_DIR), with logs and work files beside it in VIEWS_WORK. Sign-off's
+# parasitics are used when they are newer than the database. Otherwise the
+# platform rules extract them, once for all three corners, since the rules
+# hold a single RC corner.
+VIEWS_DB ?= $(FLOW_BUILD)/6_final.odb
+VIEWS_GDS ?= $(basename $(VIEWS_DB)).gds
+VIEWS_SCAN_REPORT ?= $(dir $(VIEWS_DB))reports/scan_chains.rpt
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_WORK ?= $(VIEWS_DIR)-work
+VIEWS_SIGNOFF_SPEF ?= build/signoff/parasitics
+VIEWS_SIGNOFF_REPORT ?= build/signoff/report.json
+VIEWS_RUN ?= unnamed run
+VIEWS_CORES ?= 2
+VIEWS_TIMEOUT ?= 1800
+VIEWS_CHECK_DIR ?= $(VIEWS_WORK)/check
 
-$(VIEWS)/sesia_fcp_ss.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	VIEW_CORNER=WC $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_ss.log > /dev/null
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -threads $(VIEWS_CORES) -exit -no_splash
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+VIEWS_SDC = $(foreach mode,common $(VIEW_MODES),$(VIEWS_DIR)/constraints/sesia_fcp_$(mode).sdc)
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+view_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+view_seq_libs = $(foreach vt,LVT SLVT RVT,$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_$(vt)_$(call view_upper,$(1))_nldm_220123.lib)
+view_signoff_spef = $(VIEWS_SIGNOFF_SPEF)/$(call view_upper,$(1)).spef
+view_spef_source = $(if $(shell test -f $(call view_signoff_spef,$(1)) && test $(call view_signoff_spef,$(1)) -nt $(VIEWS_DB) && echo 1),$(call view_signoff_spef,$(1)),$(VIEWS_WORK)/extracted.spef)
 
-$(VIEWS)/sesia_fcp_ff.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	VIEW_CORNER=BC $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_ff.log > /dev/null
+VIEW_FILES = sesia_fcp.odb sesia_fcp.gds sesia_fcp.lef sesia_fcp.v sesia_fcp.pg.v sesia_fcp_pins.csv scan_chains.rpt \
+  $(foreach corner,$(VIEW_CORNERS),sesia_fcp_$(corner).spef $(foreach mode,$(VIEW_MODES),sesia_fcp_$(mode)_$(corner).lib)) \
+  $(foreach mode,common $(VIEW_MODES),constraints/sesia_fcp_$(mode).sdc)
+
+# Sequential libraries without the condition on the clock gates' CLK to GCLK
+# arcs (see flow/views.tcl). The copy must differ, or the kit has changed.
+$(VIEWS_WORK)/lib/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/^\s*when : "(ENA) + (!ENA \* SE)";\s*$$/d' $< > $@
+	@! cmp -s $< $@ || { echo "no clock gate arc condition in $<"; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/sesia_fcp.odb: $(VIEWS_DB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/sesia_fcp.gds: $(VIEWS_GDS) $(VIEWS_DB)
+	@mkdir -p $(@D)
+	@test $< -nt $(VIEWS_DB) || { echo "$< is older than $(VIEWS_DB)"; exit 1; }
+	cp $< $@
+
+$(VIEWS_DIR)/scan_chains.rpt: $(VIEWS_SCAN_REPORT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/sesia_fcp.lef $(VIEWS_DIR)/sesia_fcp.v $(VIEWS_DIR)/sesia_fcp.pg.v &: $(VIEWS_DB) flow/views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEW_STEP=abstract $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/abstract.log 2>&1
+
+$(VIEWS_WORK)/extracted.spef: $(VIEWS_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) VIEW_STEP=extract VIEW_SPEF=$@ $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/extract.log 2>&1
+
+define view_corner_rules
+$(VIEWS_DIR)/sesia_fcp_$(1).spef: $(call view_spef_source,$(1))
+	@mkdir -p $$(@D) $(VIEWS_WORK)
+	cp $$< $$@
+	echo $$< > $(VIEWS_WORK)/spef_$(1).source
+endef
+
+define view_liberty_rule
+$(VIEWS_DIR)/sesia_fcp_$(2)_$(1).lib: $(VIEWS_DB) $(VIEWS_DIR)/sesia_fcp_$(1).spef $(call view_seq_libs,$(1)) \
+    flow/views.tcl constraints/sesia_fcp_common.sdc constraints/sesia_fcp_$(2).sdc
+	$(VIEWS_ENV) VIEW_STEP=liberty VIEW_CORNER=$(call view_upper,$(1)) VIEW_MODE=$(2) VIEW_SPEF=$(VIEWS_DIR)/sesia_fcp_$(1).spef \
+	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/liberty_$(2)_$(1).log 2>&1
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_liberty_rule,$(corner),$(mode)))))
+
+# Pin order
+# The table in doc/pin_order.rst is committed, so pin-order rewrites it from
+# VIEWS_DB, and the views carry the same table as a CSV file.
+$(VIEWS_DIR)/sesia_fcp_pins.csv $(VIEWS_WORK)/pin_order.rst &: $(VIEWS_DB) scripts/pin_order.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	PIN_ORDER_DB=$(VIEWS_DB) PIN_ORDER_CSV=$(VIEWS_DIR)/sesia_fcp_pins.csv PIN_ORDER_RST=$(VIEWS_WORK)/pin_order.rst \
+	  $(VIEWS_OPENROAD) scripts/pin_order.tcl > $(VIEWS_WORK)/pin_order.log 2>&1 || { cat $(VIEWS_WORK)/pin_order.log; exit 1; }
+
+.PHONY: pin-order
+pin-order: $(VIEWS_WORK)/pin_order.rst
+	cp $< doc/pin_order.rst
+
+# The east order must fail when two flit bits change places
+.PHONY: pin-order-negative
+pin-order-negative:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@if PIN_ORDER_DB=$(VIEWS_DB) PIN_ORDER_CASE=tests/cases/pin_order_swap_flit_bits.tcl PIN_ORDER_CSV=$(VIEWS_CHECK_DIR)/pins_negative.csv \
+	    PIN_ORDER_RST=$(VIEWS_CHECK_DIR)/pin_order_negative.rst $(VIEWS_OPENROAD) scripts/pin_order.tcl > $(VIEWS_CHECK_DIR)/pin_order_negative.log 2>&1; then \
+	  echo "pin_order passed on tests/cases/pin_order_swap_flit_bits.tcl"; exit 1; \
+	fi
+	@grep '^FAIL: east' $(VIEWS_CHECK_DIR)/pin_order_negative.log || \
+	  { echo "pin_order failed, but not on the east order: see $(VIEWS_CHECK_DIR)/pin_order_negative.log"; exit 1; }
+	@echo "pin_order failed as it must"
+
+# Manifest
+$(VIEWS_DIR)/manifest.json: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) scripts/views/manifest.py
+	python3 scripts/views/manifest.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --database $(VIEWS_DB) \
+	  --run "$(VIEWS_RUN)" --out $@
 
 .PHONY: views
-views: $(VIEWS)/sesia_fcp_ss.lib $(VIEWS)/sesia_fcp_ff.lib $(FLOW_BUILD)/6_final.gds
-	cp constraints/sesia_fcp_common.sdc constraints/sesia_fcp_func.sdc constraints/sesia_fcp_shift.sdc $(VIEWS)/
-	cp $(FLOW_BUILD)/6_final.gds $(VIEWS)/sesia_fcp.gds
+views: $(VIEWS_DIR)/manifest.json
+
+# Read-back
+# Each view is read by the tool that uses it. A missing view, a tool that
+# stops and a time-out all fail the check.
+VIEWS_CHECK = python3 scripts/views/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) \
+  --signoff-report $(VIEWS_SIGNOFF_REPORT) --timeout $(VIEWS_TIMEOUT)
+
+.PHONY: views-check
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) --out $(VIEWS_CHECK_DIR)
+
+# A LEF without one pin must fail the LEF read-back
+.PHONY: views-check-negative
+views-check-negative:
+	@mkdir -p $(VIEWS_CHECK_DIR)/negative
+	python3 tests/cases/lef_drop_pin.py --lef $(VIEWS_DIR)/sesia_fcp.lef --pin "mac_flit[7]" --out $(VIEWS_CHECK_DIR)/negative/sesia_fcp.lef
+	@if $(VIEWS_CHECK) --only lef --lef $(VIEWS_CHECK_DIR)/negative/sesia_fcp.lef --out $(VIEWS_CHECK_DIR)/negative \
+	    > $(VIEWS_CHECK_DIR)/negative/check.log 2>&1; then \
+	  echo "views check passed on a LEF without mac_flit[7]"; exit 1; \
+	fi
+	@grep '^FAIL: lef.*mac_flit\[7\]' $(VIEWS_CHECK_DIR)/negative/check.log || \
+	  { echo "views check failed, but not on mac_flit[7]: see $(VIEWS_CHECK_DIR)/negative/check.log"; exit 1; }
+	@echo "views check failed as it must"
 
 .PHONY: check-floorplan
 check-floorplan: place
@@ -241,17 +394,38 @@ four-state-negative: $(FOUR_STATE_SIM)
 model:
 	$(MAKE) -C model
 
+# Whole sign-off from the final database, then the project's own checks on
+# the same data. The verdict of the command is kept and every own check runs.
 .PHONY: signoff
 signoff: gds
-	$(SIGNOFF) --out build/signoff
+	@status=0; $(SIGNOFF) --record --out build/signoff -j $(ROUTE_CORES) || status=$$?; \
+	  $(MAKE) --no-print-directory own-checks CLOCK_SKEW_SPEF_SS=build/signoff/parasitics/SS.spef \
+	    CLOCK_SKEW_SPEF_FF=build/signoff/parasitics/FF.spef || status=1; exit $$status
+
+OWN_CHECK_STEPS = check-floorplan check-floorplan-final check-floorplan-negative \
+  check-vt-share check-vt-share-negative \
+  check-clock-skew check-clock-skew-negative \
+  check-scan-shift check-scan-shift-final check-scan-shift-negative-swap check-scan-shift-negative-flag \
+  four-state four-state-negative
+
+.PHONY: own-checks check-floorplan-final check-scan-shift-final
+own-checks:
+	@mkdir -p $(CI_LOGS)
+	$(call run_steps,$(OWN_CHECK_STEPS),own)
+	@awk '{ print $$1 " passed, " $$2 " failed" } END { exit $$2 != 0 }' $(CI_LOGS)/own.count
+
+check-floorplan-final:
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-scan-shift-final:
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_SHIFT_DIR=$(CHECKS_BUILD)/scan_shift_final
 
 # Continuous integration: every step runs, and the summary line counts them.
 # The sign-off of the sources and the flow steps share nothing, so the two
 # lists run side by side, each in its own order.
 CI_SOURCE_STEPS = verify four-state four-state-negative
 CI_FLOW_STEPS = place check-floorplan check-floorplan-negative \
-  check-vt-share-placed check-vt-share-placed-negative stitch check-scan-shift \
-  check-scan-shift-negative-swap check-scan-shift-negative-flag early
+  check-vt-share-placed check-vt-share-placed-negative early
 
 define run_steps
 	@passed=0; failed=0; \

@@ -72,9 +72,14 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 # input has a clock.
 set_input_delay {*}$core_outside -max 500 [get_ports {core_rst_n half_rst_n qtr_rst_n}]
 set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n half_rst_n qtr_rst_n}]
-# The resets are asserted asynchronously and released through two-flop
-# synchronizers in their own domains, so only the wire to the synchronizers is
-# bounded. One core cycle lets an assertion reach every domain in one cycle.
+# A reset pin may change at any time. In functional mode it reaches only the D
+# input of the first flop of its domain's synchronizer, and both assertion and
+# release pass both flops, so every register behind sees the reset change on
+# its own clock edge and that path is timed normally. The pin to first-flop
+# wire is bounded to one core cycle, without clock latency, so that a
+# reset asserted on all three pins together is taken by all three domains
+# within the same core cycle.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n half_rst_n qtr_rst_n}]
-# Assertion has no hold relation to any clock, because release is resynchronized.
+# The first flop may sample a changing pin in any cycle and resolves through
+# the second, so the pin has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n half_rst_n qtr_rst_n}]

@@ -415,7 +415,7 @@ pair, and every crossing is timed at the tightest pair of edges, one
 ``clk_core`` period.
 
 The ``clk_core`` budget at SS is 40 ps for the test mux, 110 ps for the trunk
-from the mid-west pin across half the block height, and 180 ps for the tree
+from the mid-west pin, and 180 ps for the tree
 to about 8,700 flops and eight macros. That gives 330 ps against 350 ps.
 The divided clocks start a flop and a mux later, about 70 ps and 40 ps, so
 their trunk and tree get 290 - 110 = 180 ps and arrive at the crossing
@@ -471,11 +471,12 @@ table. Cell names are those of the ASAP7 library.
      - on the root mux output, ahead of the trunk buffer
    * - trees
      - LVT ``BUFx12f``
-     - clusters of at most 20 sinks within 40 um, wire parasitics estimated
-       on M5
+     - clusters of at most 30 sinks within 45 um, wire parasitics estimated
+       on M5, the tree builder's non-default rules kept through routing
    * - configuration clock gates
      - ``ICGx4``
-     - in place of the ``ICGx1`` of the ``fcp_clock_gate`` wrapper
+     - in place of the ``ICGx1`` of the ``fcp_clock_gate`` wrapper, each
+       moved to the middle of its registers before the trees are built
    * - SRAM clock pins
      - a ``BUFx12f`` for each macro
      - beside the macro's clock pin, driven from the branch that feeds the
@@ -503,6 +504,21 @@ because the tree builder would give the macros a tree of their own that
 arrives well ahead of the registers. A macro clock pin loads a net about as
 much as a dozen registers, so each macro gets its own leaf buffer instead of
 joining a register leaf.
+
+The farthest registers are not at half the block height from the clock
+pin. From the pin at mid-west, the north-east and south-east core corners lie
+232 um away, and a repeated ``BUFx12f`` line on M5 takes about 109 ps at SS
+over that distance, so the trunk's 110 ps holds with no margin. The farthest
+macro clock pin, the tag macro's, is 158 um away. The clock-tree stage is
+judged by ``make check-clock-skew`` on its own database, at SS, before
+routing, with the target of 320 ps for ``clk_core``, so that routing can add
+up to 30 ps.
+
+In run 7 routing took the non-default rules off the clock nets, and the
+gated subtrees were detoured around the congestion over the macro columns.
+Their clock pins then reached a slew of 344 ps at TT, and ``clk_core`` an
+insertion of 469 ps. The clock nets now keep their rules, and the clock gates
+stand in the middle of their registers.
 
 Modes
 ~~~~~
@@ -626,7 +642,8 @@ on the west and east and 2.16 um on the north and south.
      - 235.44
      - 27,716.0
 
-After placement the utilization is 57.4%.
+The outline is frozen with the RTL, so the floorplan stage takes it from the
+settings and no longer from the synthesized area.
 
 RTL freeze
 ~~~~~~~~~~
@@ -639,67 +656,106 @@ is made as an ECO on the frozen database.
 Macros
 ~~~~~~
 
-The four data banks stand in two columns near the middle, with an 18 um
-channel between their facing edges. The west column is mirrored so that its
-pins face east, and the east column's pins face west, so all six buffer
-macros face the channel. The channel holds the address, write and read data
-registers and the hold buffers of the macro inputs. The north pair of banks
-holds the first flit of a word (bits 255:0) and the middle pair the second,
-so the bits of each flit cross the block in one band. The check-bit macro
-closes the west column at the south and the tag macro the east column. The
-macros of a column abut and sit on the south edge of the core, so each
-column is 84 + 84 + 42 = 210 um tall.
+Run 7 had the banks in two abutted columns around an 18 um channel. Each
+column covered 210 of the 231 um of core height and blocked M1 to M4, so
+every horizontal wire between the regions had only M6 over a column, and
+global routing ended with 2,553 overflowed tiles. The macros are now
+arranged so that wires cross them vertically, on M5 and M7, and M2 and M4
+run across the whole width over most of the middle of the core.
+
+The four banks stand in one row on the south edge of the core, in two
+mirrored pairs. Each pair faces a channel of its own, 22 um between the
+macro edges, into which all 534 signal pins of the pair point. The west
+pair is bank 0 (mirrored, MY) and bank 1 (R0), flush with the west core
+edge. The east pair is bank 2 (MY) and bank 3 (R0), flush with the east core
+edge. The two pairs stand back to back in the middle, exactly two halos (4 um)
+apart, so no sliver of row is left between them. The west channel is
+therefore 22.65 um wide. The channel holds the address, write and read data registers
+beside the macros and the hold buffers of the macro inputs. Its signals
+leave it northward on M3 and M5, whose 22 um give 611 M3 and 458 M5 tracks
+for about 540 wires a channel.
+
+The small macros stand in two facing pairs flush with the north edge. The
+calendars are nearest the clock pins, 10.8 um from the west core edge, with
+an 8 um channel. The check-bit and tag macros are east of the middle, with a
+10 um channel. These four are turned R180 and MX, which keeps their pins
+facing the channel and puts each clock pin at the south end of the macro,
+41 um nearer the clock root than in R0 and MY.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 14 30 28
 
-   * - Place
-     - West column (mirrored)
-     - East column
-   * - north
-     - bank 0 (bits 127:0)
-     - bank 1 (bits 255:128)
-   * - middle
-     - bank 2 (bits 383:256)
-     - bank 3 (bits 511:384)
-   * - south
-     - check bits
-     - tag
+   * - Macro
+     - Orientation
+     - Place (x, y of the lower left corner, um)
+     - Pins face
+   * - bank 0 (bits 127:0)
+     - MY
+     - 1.08, 2.16
+     - east, the west channel
+   * - bank 1 (bits 255:128)
+     - R0
+     - 40.45, 2.16
+     - west, the west channel
+   * - bank 2 (bits 383:256)
+     - MY
+     - 61.18, 2.16
+     - east, the east channel
+   * - bank 3 (bits 511:384)
+     - R0
+     - 99.90, 2.16
+     - west, the east channel
+   * - calendar A
+     - R180
+     - 11.88, 191.26
+     - east
+   * - calendar B
+     - MX
+     - 28.19, 191.26
+     - west
+   * - check bits
+     - R180
+     - 56.81, 191.26
+     - east
+   * - tag
+     - MX
+     - 83.54, 191.26
+     - west
 
-The pair of columns is 16.72 + 18 + 16.72 = 51.4 um wide, so 32.1 um is left
-on each side. With 2 um halos the channel keeps rows of 18 - 4 = 14 um, the
-shortest allowed. The 231.12 - 210 = 21 um left at the north, about 19 um
-after the halo, holds only AXI and tracker cells. The two calendars
-(8.36 x 42 um each) are stacked at the north end of the east region against
-the east edge, pins facing west, because they do not fit the north strip.
-This leaves rows of 32.1 - 2 - 8.36 - 2 = 19.7 um beside them.
+A macro's y place is moved by less than one M4 pitch so that its pins lie on
+M4 tracks. Every macro has a 2 um halo, rows are cut at the halos, and no two
+macros are closer than a halo.
 
-A smaller netlist shortens the core. A column needs 210 um plus a 2 um halo,
-so the core must be at least 212 um tall, 106 um wide and 22,472 um2, which
-at 54% holds 12,135 um2. Less the macros, that is about 4,700 um2 of cells.
-A netlist below that needs another macro arrangement, and the floorplan stage
-stops on it. Every accepted ``CIRCUITS`` is above it (about 5,980 um2 of cells
-at 32).
+The turned arrangement, with the banks as R90 bars around west-to-east
+channels, was judged too. OpenROAD's pin access finds no access point for
+``rd_out[0]`` of a turned 256x128 in any of the four turned orientations
+(DRT-0073), because that pin lies 24 nm from the macro's M4 VSS pin and a
+via on it cannot clear the supply pin. Its global route is given below for
+comparison only.
 
 Regions and routing
 ~~~~~~~~~~~~~~~~~~~
 
-The ingress and queue manager fill the west region, and the egress, pacing
-and backlog the east region. The clock generator sits mid-west at the clock
-pins. The macros block M1 to M4, and M5 over them carries the macro power
-grid, so M6 is the only free horizontal layer over a macro. Words cross the
-west column on M6 on their way in and the east column on M6 on their way
-out, so each word crosses the block twice. About 610 wires cross each
-column, and the 168 um of the two data banks give 168 / 0.064 = 2,625 M6
-tracks, so the crossing takes about a quarter of them. Signals are routed on
-M2 to M7.
+Between the bank row (up to y = 88.2 um with the halo) and the north macros
+(from y = 189.3 um) horizontal wires cross the whole width on M2, M4 and M6,
+which is 43.6% of the core height. A third of the M4 tracks in that band
+carry the via pads of the M5 straps, so about 29% of the core height's M4
+tracks run straight across, and the router jogs the rest. The north row
+blocks only 60 of the
+116 um of width, and the bank row only its own height. The ingress sits
+west of the middle, next to the ``noc_`` pins, the egress east, next to the
+``mac_`` pins, and each pair's registers in its channel. Write data for the
+east pair and read data from the west pair cross the open middle on M2 to
+M6, and signals routed over a macro run north and south on M5 and M7. The
+figures of the global route are in the run records (run 8).
 
 Pins
 ~~~~
 
 Pins on the west and east edges are on M4, and those on the north and south
-edges on M5. Each group is spread evenly over its stretch of edge.
+edges on M5. Each group is spread evenly over its stretch of edge, and no pin
+lies beside or over a macro, so every pin reaches open rows.
 
 .. list-table::
    :header-rows: 1
@@ -708,34 +764,30 @@ edges on M5. Each group is spread evenly over its stretch of edge.
    * - Edge
      - Pins
      - Count
-     - Pitch (um)
+     - Stretch (um)
    * - west
-     - ``noc_`` ingress and credit return, clock pins in the middle
+     - ``noc_`` ingress at the north, ``noc_data`` in bit order from north to
+       south around the clock pins at half the core height, credit return at
+       the south, all north of the bank row
      - 545
-     - 0.32 (``noc_data``)
+     - 89.2 to 232.3
    * - east
-     - ``mac_``, south of the calendars
+     - ``mac_`` control, then ``mac_flit`` in bit order from north to south,
+       between the bank row and the north macros
      - 272
-     - 0.52
+     - 89.2 to 188.3
    * - north
-     - ``axi_`` on the west half, ``time_`` on the east half
+     - ``axi_`` in the open stretches west of, between and east of the
+       calendars, ``time_`` east of the tag macro
      - 147
-     - 0.48 (``axi_``), 1.36 (``time_``)
+     - 2.1 to 9.9, 22.2 to 26.2, 38.5 to 53.8, and 95.5 to 115.6
    * - south
-     - resets, ``test_mode``, ``scan_en``, ``scan_in`` west of the west
-       column, ``scan_out`` east of the east column
+     - resets, ``test_mode``, ``scan_en`` and ``scan_in`` in the mouth of the
+       west channel, ``scan_out`` in that of the east channel
      - 37
-     - 1.3 to 1.7
+     - 20.8 to 36.8 and 80.9 to 96.9
 
-On the west edge the ``noc_`` control inputs sit at the north, above the
-macro columns. ``noc_data`` follows in bit order from north to south, bits
-255:0 beside the north banks and bits 511:256 beside the middle banks, so
-every bit runs straight across on M6. The clock pins take a 2 um gap at half
-the core height, and the credit outputs sit at the south beside the
-check-bit macro. On the east edge ``mac_valid``, ``mac_sop``, ``mac_eop``,
-``mac_error``, ``mac_circuit`` and ``mac_bytes`` come first below the
-calendars, followed by ``mac_flit`` in bit order from north to south. Pin
-order is given in the integration notes, section Pins.
+Pin order is given in the integration notes, section Pins.
 
 
 Power
@@ -744,16 +796,31 @@ Power
 The grid has M1 and M2 rails on the 0.27 um rows, M5 and M6 straps on a
 10.8 um pitch, an M5 grid on a 2.16 um pitch over each macro's M4 power pins,
 and M7 straps, which are the block's supply pins. VDD and VSS alternate on
-M7, with straps of one net 38.4 um apart, under the 40 um allowed. At
-115.56 um of width that makes three VDD and VSS pairs on M7.
+M7.
 
-The static drop must stay under 3% on each rail, which is 18.9 mV at the
-0.63 V slow corner. The macros are counted at 3 mW per 256x128, 2 mW for the
-256x64 and 1 mW for each smaller macro, 17 mW in all, or 27 mA at 0.63 V.
-The logic power comes from the sustained workload's activity. In a hierarchy
-the drops of the levels add, so the 3% is shared between the block and the
-grid above its M7 pins. The block's share is given in the integration notes,
-section Power.
+The static drop must stay under 3% on each rail, 21 mV at 0.7 V. The
+workload draws 51.4 mW (run 7), 73 mA at 0.7 V, of which the macros take
+35.6 mW. Run 7 had M7 straps of each net 38.4 um apart, three a net, and
+dropped 42.7 mV on VSS at a calendar that lay 14 um beyond the last VSS
+strap, so about 19 um of M6 and M5 from it. The lateral drop of a mesh that
+carries an even current density grows with the square of that distance. For
+under 1.5%, half the limit, the farthest point may then lie
+19.2 x sqrt(10.5 / 42.7) = 9.5 um from a strap of its own net. We take the
+M5 and M6 strap pitch of 10.8 um for M7 too, so every point lies within
+5.4 um of an M7 strap of each net, which scales run 7's drop to about 3.4 mV
+(0.5%) before the vias. The M5 straps start 3.9 um inside the west core edge,
+which puts two straps of each net inside each bank channel, clear of the
+halos, and keeps the M4 tracks at the west pins free of via pads for the first
+3.9 um. A rail in a bank channel is then at most 7 um from an M5 strap of
+its net. This is an estimate, and the ir check of the sign-off judges
+the grid. The M7 straps are 0.544 um wide, two in every 10.8 um, and take
+about 13% of the M7 tracks.
+
+The macros are counted at 3 mW per 256x128, 2 mW for the 256x64 and 1 mW for
+each smaller macro, as the sign-off's power settings give them. In a
+hierarchy the drops of the levels add, so the 3% is shared between the block
+and the grid above its M7 pins. The block's share is given in the
+integration notes, section Power.
 
 
 Scan
@@ -765,13 +832,18 @@ stitched, ties each scan input to its own flop's output, so that no scan
 input is an untimed endpoint. The RTL leaves ``scan_in`` unread and ties
 ``scan_out`` to 0.
 
-After placement the stitch stage builds 16 chains of 548 or 549 registers
-each. It first sorts the registers by clock tree, found by following each
-clock pin back through clock gates and buffers to the ``clk_core``,
-``clk_half`` or ``clk_qtr`` mux. The registers of a tree are split by x into
+After the clock trees are built, the stitch stage builds 16 chains of 548 or
+549 registers each. It first sorts the registers by clock tree, found by
+following each clock pin back through clock gates and buffers to the
+``clk_core``, ``clk_half`` or ``clk_qtr`` mux, and then by leaf, the clock
+net that drives the clock pin. The leaves of a tree are split by x into
 stripes of equal count, one for each chain that the tree fills. The west half
-of a stripe is walked north and the east half south, so a chain that fills
-one stripe starts and ends near the scan pins on the south edge. The trees
+of a stripe is walked north and the east half south, leaf by leaf, and the
+registers of a leaf follow the same direction. A chain that fills one stripe
+thus starts and ends near the scan pins on the south edge, and nearly every
+shift path runs between two registers of one leaf, with no skew between
+them. In run 7 the chains were stitched by location before the tree, and
+hold repair then added 11,742 buffers, most of them on shift paths. The trees
 follow one another in this order (``clk_core``, ``clk_half``, ``clk_qtr``),
 and the whole order is cut into 16 equal pieces.
 
@@ -792,8 +864,9 @@ output (QN), so every stage of a chain inverts, and a chain of odd length
 invert. A load takes 549 cycles of ``scan_clk``, 5.49 us at 100 MHz.
 
 The stitch stage writes the chain report
-``build/flow/reports/scan_chains.rpt``, with one line per chain giving its
-length, lockup latches, inversion flag and first and last registers. The
+``build/flow/reports/scan_chains.rpt``, and the count of shift paths within
+one leaf to ``build/flow/reports/scan_leaves.rpt``. The chain report has one
+line per chain giving its length, lockup latches, inversion flag and first and last registers. The
 shift is simulated on the stitched netlist in Icarus by
 ``make check-scan-shift``, which sends a pseudo-random sequence of its own
 into every chain and compares what comes out with the length and inversion
@@ -836,8 +909,11 @@ failed.
 The bench has twelve runs, listed in ``design.json``. A run may carry two
 tests (``+test=a,b``), which follow one another in one simulation, each from
 a chip reset of its own and with fresh model and bench state. At commit
-560daec with ``CIRCUITS`` = 39 all twelve runs pass under
+560daec with ``CIRCUITS`` = 39 all twelve runs of that time passed under
 ``signoff run signoff/sesia_fcp.toml --only lock,design,bench,coverage``.
+The ``credit_order`` test and the ``resync`` run as described below came
+later, and the twelve runs with them pass under
+``signoff run signoff/sesia_fcp.toml --only lock,design,bench``.
 
 .. list-table::
    :header-rows: 1
@@ -870,8 +946,9 @@ a chip reset of its own and with fresh model and bench state. At commit
        chip reset.
      - pass
    * - ``resync``
-     - phase held through sync pulses under traffic, agreeing and
-       disagreeing pulses after a core reset alone
+     - phase held through agreeing and disagreeing sync pulses under
+       traffic, during a core reset and after each reset of one domain,
+       ``SYNC_MISS`` counting only the disagreeing ones
      - pass
    * - ``ecc``
      - single and double errors in data, check bits and tag through
@@ -881,9 +958,10 @@ a chip reset of its own and with fresh model and bench state. At commit
      - swap requests in the last two slots of an epoch, calendar write in the
        change cycle
      - pass
-   * - ``pacing``
+   * - ``pacing``, ``credit_order``
      - charged rate of one-word packets against the set rate, two-flit words
-       with one token, ``PACE`` writes against refill
+       with one token, ``PACE`` writes against refill. Round-robin order of
+       the returns after an enable.
      - pass
    * - ``credits``, ``ring_share``
      - credit conservation, over-long packets, words without a start,
@@ -898,8 +976,44 @@ a chip reset of its own and with fresh model and bench state. At commit
        in the middle of a packet, in each of its variants.
      - pass
 
-The second test of each pair checks one of the rules added as R17 to R21 in
-Sesia-FCP design review.
+Apart from ``credit_order``, the second test of each pair checks one of the
+rules added as R17 to R21 in Sesia-FCP design review.
+
+``resync``
+   The bench runs its own ``clk_half`` and ``clk_qtr`` from the first sync
+   pulse after the chip reset and never moves them. With traffic on seven
+   circuits it sends nine pulses, agreeing ones and each disagreeing offset
+   of one to three core cycles twice, then one agreeing and one disagreeing
+   pulse during a core reset alone, and two more pulses after each of a
+   core, a half and a qtr reset alone. Every ``clk_half`` output must change
+   only at the bench's ``clk_half`` edges, and every slot judged for latency
+   must send its first flit exactly two core cycles after the bench's
+   ``clk_qtr`` edge at its boundary. After each pulse there must be flits and
+   accepted words within 64 core cycles and at least two judged slots, and
+   ``STATUS.phase_locked`` must be 1 and ``SYNC_MISS`` must equal the number
+   of disagreeing pulses so far. Every flit is compared in order with the
+   model, ``DROPS`` and ``LOST_FLITS`` must be 0 after the pulses alone, and
+   the run ends with every word delivered and every credit home. The run
+   fails on copies of the RTL that apply later pulses, that count agreeing
+   ones, or that apply only the pulse which moves ``clk_qtr`` by two core
+   cycles and leaves ``clk_half`` in phase. It shows that the phase set by
+   the first pulse holds through resyncs under traffic and through a reset
+   of each domain alone. The gate-level simulation repeats it on the
+   synthesized and the final netlist.
+
+``credit_order``
+   Every ring is shorter than 8 words, so no circuit is urgent, and the
+   sender sends nothing. Each rise of ``CTRL.enable`` sets the pending
+   credits of every circuit to its ring size, and each ring circuit must then
+   get its whole ring back in one return, in round-robin order of circuit
+   number and in consecutive ``clk_half`` cycles. An idle cycle in between
+   means that a turn went to a circuit with nothing pending. Three layouts
+   put rings of 1 to 7 words on the circuits c with c mod 3 = 0, 1 and 2 in
+   turn, so every circuit lies in a gap between rings in two of them. The
+   rule is checked only without urgent circuits, because the port leaves
+   one ``clk_half`` cycle without a return after it has served the last
+   circuit with 8 or more pending credits, whose urgent flag clears a cycle
+   late.
 
 ``ring_share``
    All 39 circuits get a ring of 256 / 39 = 6 words with ``max_packet`` = 8
@@ -972,7 +1086,7 @@ that adds them (``--only lock,design,bench,coverage,mutants``).
      - 99.3% (397 of 400)
      -
    * - mutants, drawn from the whole RTL
-     - 29 of 30 caught
+     - 30 of 30 caught
      - 85%
    * - mutants, drawn from control logic
      - 18 of 20 caught
@@ -986,9 +1100,28 @@ Three items stay uncovered:
 * Saturation of ``DROPS``, which needs 65,536 drops.
 * The test-mode bypass of the reset synchronizers, which needs scan mode.
 
-Three mutants survive: ``has_credit`` of ``u_backlog`` stuck at 1, the
-clear of a ring's tail on a disable in ``u_queue_manager``, and the half
-reset term of the staged credit clear in ``u_backlog``.
+The mutant figures come from a run with ``credit_order`` in the bench
+(``--only lock,design,bench,mutants``), and the coverage figures from an
+earlier run of the bench. A mutant that holds ``has_credit`` of one circuit in
+``u_backlog`` at 1 survived earlier runs. That circuit then takes a turn of
+the credit return with nothing pending, and ``credit_order`` now fails on it.
+Two mutants of the control logic survive, and neither can be seen at the
+pins in the ``func`` mode.
+
+* The first loads a ring's tail in ``u_queue_manager`` from the state path,
+  not from the ring base, while the port is in core reset or disabled. The
+  tail is read only for a word that continues an open packet, and the same
+  reset clears the open flag. The first word that the ring accepts after it
+  is therefore a start word, which is written at the committed tail and sets
+  the tail from it, and a refused word leaves the tail unread.
+* The second drops the half reset from the staged credit valid and clear in
+  ``u_backlog``. The staging register is then loaded during a half reset,
+  but the ``clk_half`` credit output register is held in reset by the same
+  synchronized signal over exactly those edges, and both versions load the
+  same values after the release. With ``test_mode`` = 1 the synchronizer is
+  bypassed and every register runs on ``scan_clk``, so the clear can leave
+  one edge early, but no behaviour other than scan shift is specified in
+  that mode.
 
 No bench run toggles ``scan_clk``. The shift mode is simulated on the
 stitched netlist instead (section Scan).

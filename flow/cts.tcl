@@ -1,8 +1,8 @@
-# Clock trees, then timing repair on propagated clocks
+# Clock trees
 
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/stitch.odb
+read_db $build_dir/place.odb
 read_sdc $sdc_func
 
 set block [ord::get_db_block]
@@ -92,6 +92,34 @@ detailed_placement
 foreach cell [get_cells -hierarchical *u_icg] {
   [sta::sta_to_db_inst $cell] swapMaster [$db findMaster $clock_gate_master]
 }
+
+# Each gate is moved to the middle of the registers that it clocks, so that
+# its subtree is short and the tree builder balances the gate as a leaf of
+# clk_core.
+set largest_move 0
+foreach cell [get_cells -hierarchical *u_icg] {
+  set gate [sta::sta_to_db_inst $cell]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count} {
+    lassign [$gate getLocation] old_x old_y
+    set new_x [expr {$sum_x / $count}]
+    set new_y [expr {$sum_y / $count}]
+    set largest_move [expr {max($largest_move, abs($new_x - $old_x) + abs($new_y - $old_y))}]
+    $gate setLocation $new_x $new_y
+  }
+}
+puts [format "Clock tree: clock gates moved to their registers, at most %.1f um" [expr {double($largest_move) / [$block getDbUnitsPerMicron]}]]
+detailed_placement
 
 # Root sinks
 # The divider flops and the matched delay stay on the root mux output, ahead
@@ -201,39 +229,6 @@ foreach iterm $macro_sinks {
   puts [format "Clock tree: %s gets %s on %s" [plain [$macro getName]] [$buffer getName] [plain [$best getName]]]
 }
 
-# Propagated clocks
-# The SDC is read again with the tree built, so the clocks are propagated and
-# the port budgets count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $sdc_func
-
-# The flow leaves scan_en free, so that the scan paths get hold repair here.
-# Shift mode itself is signed off with its own SDC.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-set report_dir $build_dir/reports
-report_checks -corner WC -path_delay max -group_path_count 20 -format end > $report_dir/cts_setup_before_repair.rpt
-report_checks -corner BC -path_delay min -group_path_count 20 -format end > $report_dir/cts_hold_before_repair.rpt
-
-# Repair
-repair_design
-repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 20
-detailed_placement
-check_placement -verbose
-
-# Reports
-estimate_parasitics -placement
-report_checks -corner WC -path_delay max -group_path_count 20 -format end > $report_dir/cts_setup_end.rpt
-report_checks -corner WC -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup_paths.rpt
-report_checks -corner BC -path_delay min -group_path_count 20 -format end > $report_dir/cts_hold_end.rpt
-set summary [open $report_dir/cts_timing.rpt w]
-foreach corner {WC BC} {
-  puts $summary [format "%s setup worst %8.1f ps  TNS %10.1f ps  hold worst %8.1f ps  TNS %10.1f ps" $corner \
-    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
-close $summary
+# Clock nets keep the tree builder's non-default rules through routing.
 report_design_area
-
 write_db $build_dir/cts.odb

@@ -1,7 +1,7 @@
 # Fill and the final database
 
 source flow/settings.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 filler_placement $fill_cells
 global_connect

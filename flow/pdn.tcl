@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+# The M5 offset puts two straps of each net inside both bank channels, clear
+# of the halos, and keeps the first strap 3.9 um from the west pins.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset_m5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$supply_strap_pitch / 2 - 0.544}] \
   -pitch $supply_strap_pitch -offset 2.0

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 read_corner_libraries
-read_db $build_dir/cts.odb
+read_db $build_dir/repair.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
@@ -13,15 +13,8 @@ set_routing_layers -signal $routing_layers -clock M4-$top_routing_layer
 set_dont_use $dont_use_cells
 set report_dir $build_dir/reports
 
-# Clock nets without non-default rules
-# The tree builder gives its upper nets double spacing. With this netlist the
-# global router spent twenty rounds on overflow and then dropped those rules
-# itself one net at a time, so they are taken off before routing.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+# Clock nets keep the non-default rules that the tree builder gave them, so
+# that the global router gives them wide, spaced tracks and no detours.
 
 # Global routing
 # Every layer keeps a quarter of its tracks back for the detailed router, and
@@ -43,7 +36,6 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt

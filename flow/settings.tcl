@@ -6,12 +6,24 @@ set synth_odb $build_dir/orfs/results/asap7/sesia_fcp/base/1_synth.odb
 file mkdir $build_dir/reports
 
 # Floorplan
+# The outline is frozen with the RTL (specification, Floorplan): the frozen
+# netlist at 54% starting utilization.
 set target_utilization 0.54
 set core_aspect 2.0
+set die_width 117.72
+set die_height 235.44
 set core_margin_x 1.08
 set core_margin_y 2.16
 set macro_halo 2.0
-set channel_width 18.0
+
+# Macro arrangement: rows puts the banks in one row of mirrored pairs on the
+# south edge, bars turns them R90 around west-to-east channels.
+set macro_arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "rows"}]
+set bank_channel 22.0
+set small_channel 10.0
+set calendar_channel 8.0
+# Share of the core height in which M2 and M4 must cross the whole width
+set min_open_height 0.40
 set tap_distance 25
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
@@ -36,8 +48,9 @@ set pin_groups {
 # Power grid
 set rail_pitch 0.54
 set strap_pitch 10.8
+set strap_offset_m5 3.9
 set macro_strap_pitch 2.16
-set supply_strap_pitch 38.4
+set supply_strap_pitch 10.8
 
 # Scan
 set scan_twins {
@@ -79,12 +92,31 @@ proc read_corner_libraries {} {
   }
 }
 
+# One corner alone, as sign-off times it. With both corners in one session a
+# divided clock gets the slow corner's latency up to its divider at the fast
+# corner too, so hold is repaired one corner at a time.
+proc read_one_corner {corner} {
+  global platform_dir macro_masters
+  set process [dict get {WC SS BC FF} $corner]
+  define_corners $corner
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
 # Clock trees
 # LVT BUFx12f throughout, on M5, as the clock plan sets out.
 set clock_buffers BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 30
+set clock_cluster_diameter 45
 
 # Clock generator cells, placed in this order beside the clk_core pin
 set clock_generator_offset 2.0
@@ -99,6 +131,8 @@ set divider_logic_master BUFx4_ASAP7_75t_L
 set divider_inverter_master INVx4_ASAP7_75t_L
 set clock_gate_master ICGx4_ASAP7_75t_L
 set hold_repair_margin 15
+# Hold buffers may be RVT, which gives more delay for each buffer.
+set hold_dont_use_cells {*x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # Routing
 set routing_adjustment 0.25

@@ -1,7 +1,7 @@
-# Scan chain stitching by location within each clock tree
+# Scan chain stitching by clock tree leaf and location
 
 source flow/settings.tcl
-read_db $build_dir/place.odb
+read_db $build_dir/cts.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -66,10 +66,12 @@ foreach tree $tree_order {
 }
 
 # Order within a tree
-# Registers are split by x into stripes of equal count, one for each chain
-# the tree fills. Each stripe is split again into a west half, walked north,
-# and an east half, walked south, so that a chain that fills one stripe starts
-# and ends near the scan pins on the south edge.
+# The chains are stitched after the clock trees, so that consecutive registers
+# share a leaf and a shift path between them sees no skew. The leaves of a
+# tree are split by x into stripes of equal count, one for each chain the tree
+# fills, and each stripe is walked north and back south in two halves, so that
+# a chain that fills one stripe starts and ends near the scan pins on the
+# south edge. Inside a leaf the registers follow the same direction.
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -80,21 +82,49 @@ proc sort_by {axis list {order -increasing}} {
   return [lmap item [lsort $order -index 0 -integer [lsort -index 1 $keyed]] { lindex $item 2 }]
 }
 
+proc leaf_center {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+proc sort_leaves {axis leaves order} {
+  set keyed [lmap leaf $leaves { list [lindex [dict get $::leaf_centers $leaf] $axis] $leaf }]
+  return [lmap item [lsort $order -index 0 -integer [lsort -index 1 $keyed]] { lindex $item 1 }]
+}
+
 set chain_count 16
 set order {}
+set leaf_count 0
+set leaf_centers [dict create]
 foreach tree $tree_order {
-  set members [sort_by 0 [dict get $flops $tree]]
-  set count [llength $members]
-  set stripes [expr {max(1, round(double($chain_count) * $count / $total))}]
-  set halves [expr {2 * $stripes}]
+  set members_of [dict create]
+  foreach inst [dict get $flops $tree] {
+    dict lappend members_of [[input_net $inst CLK] getName] $inst
+  }
+  dict for {leaf members} $members_of {
+    dict set leaf_centers $leaf [leaf_center $members]
+  }
+  set leaves [sort_leaves 0 [dict keys $members_of] -increasing]
+  set count [llength $leaves]
+  incr leaf_count $count
+  set stripes [expr {max(1, round(double($chain_count) * [llength [dict get $flops $tree]] / $total))}]
+  set halves [expr {min($count, 2 * $stripes)}]
   for {set half 0} {$half < $halves} {incr half} {
     set first [expr {$half * $count / $halves}]
     set last [expr {($half + 1) * $count / $halves - 1}]
-    set part [lrange $members $first $last]
     set direction [expr {$half % 2 == 0 ? "-increasing" : "-decreasing"}]
-    lappend order {*}[sort_by 1 $part $direction]
+    foreach leaf [sort_leaves 1 [lrange $leaves $first $last] $direction] {
+      lappend order {*}[sort_by 1 [dict get $members_of $leaf] $direction]
+    }
   }
 }
+puts "Stitch: $leaf_count clock leaves"
 
 # Chains
 # The ordered list is cut into sixteen pieces of equal length. A piece never
@@ -126,6 +156,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockups 0
+set pairs 0
+set shared_pairs 0
 set report [open $build_dir/reports/scan_chains.rpt w]
 set order_file [open $build_dir/reports/scan_chain_order.txt w]
 
@@ -161,6 +193,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_inst ""
   set chain_lockups 0
   foreach inst $members {
+    if {$previous_inst ne ""} {
+      incr pairs
+      if {[input_net $inst CLK] eq [input_net $previous_inst CLK]} { incr shared_pairs }
+    }
     set tree [clock_tree $inst]
     if {$previous_tree ne "" && $tree ne $previous_tree} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$chain_lockups"]
@@ -213,8 +249,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr lockups $chain_lockups
 }
 close $report
+set leaf_report [open $build_dir/reports/scan_leaves.rpt w]
+puts $leaf_report "clock_leaves $leaf_count"
+puts $leaf_report "shift_pairs $pairs"
+puts $leaf_report "shift_pairs_on_one_leaf $shared_pairs"
+close $leaf_report
 close $order_file
-puts "Stitch: $chain_count chains, $total registers, $lockups lockup latches"
+puts "Stitch: $chain_count chains, $total registers, $lockups lockup latches, $shared_pairs of $pairs shift pairs on one leaf"
 
 # Legalize the new cells
 detailed_placement

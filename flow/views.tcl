@@ -1,38 +1,134 @@
-# Hand-off views of the final database at one corner
+# Hand-off views of the final database, one step a session
 
 source flow/settings.tcl
-set corner $::env(VIEW_CORNER)
-set process [dict get {WC SS BC FF} $corner]
-set view_dir $build_dir/views
-file mkdir $view_dir
+set step $::env(VIEW_STEP)
+set database $::env(VIEWS_DB)
+set view_dir $::env(VIEWS_DIR)
+set work_dir $::env(VIEWS_WORK)
+file mkdir $view_dir $work_dir
 
-# One corner a session
-# With several corners loaded, a timing model takes clock-to-output delays
-# from the slow corner into the fast view, which would hide hold misses at
-# the chip level.
-foreach vt {LVT SLVT RVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+# Libraries of one corner
+# Only one corner is loaded a session. With several, a timing model takes the
+# slow clock-to-output into the fast view, which hides hold misses at the top.
+# The sequential libraries are copies without the condition on the clock gates'
+# CLK to GCLK arcs, because the timer passes no rising edge through a gate
+# whose ENA or SE is held at 1 and would leave its registers untimed.
+proc read_libraries {corner} {
+  global platform_dir macro_masters work_dir
+  suppress_message STA 1212
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $work_dir/lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  foreach master $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
 }
-foreach master $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$master.lib
+
+# Cells without a signal pin (fill, taps, decaps) stay out of the netlists.
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] { incr signals [expr {[$mterm getSigType] ni {POWER GROUND}}] }
+      if {!$signals} { lappend names [$master getName] }
+    }
+  }
+  return $names
 }
-read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
 
-# The chip level gives its own drivers, so the model is written with ideal
-# input edges rather than the block SDC's driving cell.
-set_input_transition 0 [all_inputs]
+# The timer writes the supply ports as plain inputs and the cell's area as the
+# sum of its cells, without a semicolon. The model gets pg_pins for VDD and
+# VSS, and the outline as its area.
+proc finish_model {path area} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "views: $path has no nom_voltage" }
+  set edits [regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text]
+  incr edits [regsub {area : [0-9.]+ *\n} $text "area : $area;\n" text]
+  foreach {name type} {VDD primary_power VSS primary_ground} {
+    incr edits [regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }" text]
+  }
+  if {$edits != 4} { error "views: $path is not laid out as expected, $edits of 4 edits made" }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_timing_model -library_name sesia_fcp_[string tolower $process] $view_dir/sesia_fcp_[string tolower $process].lib
+switch $step {
+  abstract {
+    read_db $database
+    write_abstract_lef -bloat_occupied_layers $view_dir/sesia_fcp.lef
+    set physical [physical_masters]
+    write_verilog -remove_cells $physical $view_dir/sesia_fcp.v
+    write_verilog -include_pwr_gnd -remove_cells $physical $view_dir/sesia_fcp.pg.v
+  }
 
-if {$corner eq "WC"} {
-  write_spef $view_dir/sesia_fcp.spef
-  write_abstract_lef -bloat_occupied_layers $view_dir/sesia_fcp.lef
-  write_verilog $view_dir/sesia_fcp.v
+  extract {
+    # The platform rules hold one RC corner, so one extraction serves SS, TT and FF.
+    read_db $database
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(VIEW_SPEF)
+  }
+
+  liberty {
+    set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
+    read_libraries $corner
+    read_db $database
+    read_spef $::env(VIEW_SPEF)
+
+    # Model constraints
+    # The mode's SDC is taken up to its port budgets, with the common part's
+    # driving cell removed. write_timing_model would count the clock port's
+    # driver into every arc, and it sets its own port delays, so a budget that
+    # refers to a register's clock pin would only stand in its way.
+    set file [open constraints/sesia_fcp_common.sdc]
+    set common [join [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*set_driving_cell\s}] \n]
+    close $file
+    set file [open constraints/sesia_fcp_$mode.sdc]
+    set text [read $file]
+    close $file
+    set budgets [string first "\n# Port budgets" $text]
+    if {$budgets < 0} { error "views: constraints/sesia_fcp_$mode.sdc has no section Port budgets" }
+    set text [string map [list "source constraints/sesia_fcp_common.sdc" $common] [string range $text 0 $budgets]]
+    set model_sdc $work_dir/model_$mode.sdc
+    set file [open $model_sdc w]
+    puts -nonewline $file $text
+    close $file
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    set_propagated_clock [all_clocks]
+
+    # Divided clocks
+    # A timing model relates arcs only to clocks defined on its ports, so ports
+    # on clk_half and clk_qtr would get none. Their muxes are held on the matched
+    # delay instead, and those registers then see clk_core within a few ps of
+    # the divider's latency, so each of their arcs counts from the clk_core
+    # edge that is also the divided clock's edge. The timer warns that the held
+    # select pins disagree with test_mode, which is intended here.
+    if {$mode eq "func"} {
+      suppress_message STA 1521
+      delete_generated_clock [get_clocks {clk_half clk_qtr}]
+      foreach mux {u_half_mux u_qtr_mux} {
+        set_case_analysis 0 [get_pins u_clock_gen/$mux/u_ao/A2]
+        set_case_analysis 1 [get_pins u_clock_gen/$mux/u_ao/B2]
+      }
+    }
+
+    set name sesia_fcp_${mode}_[string tolower $corner]
+    write_timing_model -library_name $name -cell_name sesia_fcp $view_dir/$name.lib
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    finish_model $view_dir/$name.lib [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+  }
+
+  default {
+    error "views: unknown step $step"
+  }
 }

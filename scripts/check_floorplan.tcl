@@ -42,6 +42,10 @@ set core_height [microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 
 # Outline
+# The outline is frozen with the RTL.
+if {![near [microns [$die dx]] $die_width 0.001] || ![near [microns [$die dy]] $die_height 0.001]} {
+  fail [format "die is %.2f x %.2f um, the frozen outline is %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
+}
 if {![near [expr {$core_height / $core_width}] $core_aspect 0.005]} {
   fail [format "core is %.2f x %.2f um, not %.1f:1" $core_width $core_height $core_aspect]
 }
@@ -91,8 +95,23 @@ proc sorted {instances} {
 }
 
 # Macro places and orientation
-# West column from north to south: bank 0, bank 2, check bits, mirrored (MY).
-# East column: bank 1, bank 3, tag, unmirrored (R0).
+# Banks in one row on the south edge of the core: bank 0 and bank 1 face the
+# west channel, bank 2 and bank 3 the east one. The calendars and the
+# check-bit and tag macros stand in facing pairs on the north edge. A macro
+# whose pins face east is MY (or R180), one whose pins face west R0 (or MX).
+proc pins_face {inst} {
+  switch [$inst getOrient] {
+    MY - R180 { return east }
+    R0 - MX { return west }
+    default { return other }
+  }
+}
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+}
+
 if {$failures == 0} {
   lassign [sorted [dict get $macros $bank_master]] bank0 bank1 bank2 bank3
   set check [dict get $macros $check_master]
@@ -103,40 +122,59 @@ if {$failures == 0} {
   set core_bottom [microns [$core yMin]]
   set core_top [microns [$core yMax]]
 
-  foreach {column orient members} [list west MY [list $bank0 $bank2 $check] east R0 [list $bank1 $bank3 $tag]] {
-    set edge ""
-    foreach inst $members {
-      if {[$inst getOrient] ne $orient} { fail "[plain_name $inst] is [$inst getOrient], the $column column faces the channel as $orient" }
-      set box [$inst getBBox]
-      set x [microns [expr {$column eq "west" ? [$box xMax] : [$box xMin]}]]
-      if {$edge eq ""} { set edge $x }
-      if {![near $x $edge 0.001]} { fail "[plain_name $inst] is out of line with the $column column" }
+  foreach {west east edge_name edge minimum} [list \
+      $bank0 $bank1 south $core_bottom $bank_channel \
+      $bank2 $bank3 south $core_bottom $bank_channel \
+      $calendar_a $calendar_b north $core_top $calendar_channel \
+      $check $tag north $core_top $small_channel] {
+    if {[pins_face $west] ne "east"} { fail "[plain_name $west] is [$west getOrient], its pins must face east toward its pair" }
+    if {[pins_face $east] ne "west"} { fail "[plain_name $east] is [$east getOrient], its pins must face west toward its pair" }
+    lassign [box_um $west] wx1 wy1 wx2 wy2
+    lassign [box_um $east] ex1 ey1 ex2 ey2
+    set channel [expr {$ex1 - $wx2}]
+    if {$channel < $minimum - 0.06} {
+      fail [format "channel between %s and %s is %.2f um, at least %.1f um" [plain_name $west] [plain_name $east] $channel $minimum]
     }
-    foreach upper [lrange $members 0 end-1] lower [lrange $members 1 end] {
-      if {[[$upper getBBox] yMin] != [[$lower getBBox] yMax]} {
-        fail "[plain_name $upper] does not abut [plain_name $lower]"
-      }
+    foreach inst [list $west $east] y1 [list $wy1 $ey1] y2 [list $wy2 $ey2] {
+      set at [expr {$edge_name eq "south" ? $y1 : $y2}]
+      if {![near $at $edge 0.05]} { fail [format "%s is not on the %s edge of the core (%.2f um)" [plain_name $inst] $edge_name $at] }
     }
-    if {![near [microns [[[lindex $members end] getBBox] yMin]] $core_bottom 0.001]} {
-      fail "the $column column does not start at the south edge of the core"
-    }
-    set column_edge($column) $edge
-  }
-  set channel [expr {$column_edge(east) - $column_edge(west)}]
-  if {$channel < $channel_width || $channel > $channel_width + 0.2} {
-    fail [format "channel between the columns is %.3f um, not %.1f um" $channel $channel_width]
-  }
-  set channel_center [expr {($column_edge(east) + $column_edge(west)) / 2}]
-  if {![near $channel_center [expr {($core_left + $core_right) / 2}] 1.08]} {
-    fail [format "channel center at x = %.2f um is off the middle of the core" $channel_center]
   }
 
-  foreach inst [list $calendar_a $calendar_b] {
-    if {[$inst getOrient] ne "R0"} { fail "[plain_name $inst] is [$inst getOrient], its pins must face west (R0)" }
-    if {![near [microns [[$inst getBBox] xMax]] $core_right 0.06]} { fail "[plain_name $inst] is not against the east edge" }
+  # No two macros abut: at least one halo between the outlines
+  set all [concat {*}[dict values $macros]]
+  foreach first $all {
+    foreach second $all {
+      if {[string compare [$first getName] [$second getName]] >= 0} continue
+      lassign [box_um $first] ax1 ay1 ax2 ay2
+      lassign [box_um $second] bx1 by1 bx2 by2
+      set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+      set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+      if {max($gap_x, $gap_y) < $macro_halo - 0.001} {
+        fail [format "%s and %s are %.2f um apart, less than a halo" [plain_name $first] [plain_name $second] [expr {max($gap_x, $gap_y)}]]
+      }
+    }
   }
-  if {![near [microns [[$calendar_a getBBox] yMax]] $core_top 0.001] || [[$calendar_a getBBox] yMin] != [[$calendar_b getBBox] yMax]} {
-    fail "the calendars are not stacked at the north end of the east edge"
+
+  # Open height: the share of the core height in which a horizontal wire on
+  # M2 or M4 can cross the whole width without meeting a macro or its halo
+  set blocked {}
+  foreach inst $all {
+    lassign [box_um $inst] x1 y1 x2 y2
+    lappend blocked [list [expr {max($core_bottom, $y1 - $macro_halo)}] [expr {min($core_top, $y2 + $macro_halo)}]]
+  }
+  set covered 0.0
+  set reach $core_bottom
+  foreach span [lsort -real -index 0 $blocked] {
+    lassign $span low high
+    if {$high <= $reach} continue
+    set covered [expr {$covered + $high - max($low, $reach)}]
+    set reach $high
+  }
+  set open_share [expr {1.0 - $covered / $core_height}]
+  puts [format "open height for horizontal wires across the core: %.1f%%" [expr {100 * $open_share}]]
+  if {$open_share < $min_open_height} {
+    fail [format "horizontal wires cross the whole core in only %.1f%% of its height, at least %.1f%%" [expr {100 * $open_share}] [expr {100 * $min_open_height}]]
   }
 
   # Halos

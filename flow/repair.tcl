@@ -1,0 +1,80 @@
+# Timing repair on propagated clocks after the clock trees and scan chains
+# REPAIR_PASS = setup: both corners, slew, capacitance, fanout and setup.
+# REPAIR_PASS = hold WC or hold BC: hold at one corner alone.
+
+source flow/settings.tcl
+set pass [expr {[info exists ::env(REPAIR_PASS)] ? $::env(REPAIR_PASS) : "setup"}]
+switch -glob $pass {
+  setup {
+    read_corner_libraries
+    read_db $build_dir/stitch.odb
+    set corners {WC BC}
+  }
+  "hold *" {
+    set corner [lindex $pass 1]
+    read_one_corner $corner
+    read_db $build_dir/repair_[expr {$corner eq "BC" ? "setup" : "hold_BC"}].odb
+    set corners [list $corner]
+  }
+  default { error "Repair: unknown pass $pass" }
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $routing_layers -clock M4-$top_routing_layer
+set report_dir $build_dir/reports
+set tag [string map {" " _} $pass]
+
+# The flow leaves scan_en free, so that the scan paths get hold repair. Shift
+# mode is signed off with its own SDC. test_mode stays held low, because with
+# it free the divided clocks also reach their registers through the test path
+# of their muxes, and their latencies no longer make sense. Its buffer tree
+# is built at placement, with ideal clocks.
+unset_case_analysis [get_ports scan_en]
+set_dont_touch [get_cells {u_clock_gen/u_test_mux/* u_clock_gen/u_half_mux/* u_clock_gen/u_qtr_mux/* u_clock_gen/u_match_delay*}]
+[[[ord::get_db_block] findBTerm test_mode] getNet] setDoNotTouch 1
+estimate_parasitics -placement
+
+proc count_cells {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} { incr count }
+  }
+  return $count
+}
+
+if {$pass eq "setup"} {
+  set_dont_use $dont_use_cells
+  report_checks -corner WC -path_delay max -group_path_count 20 -format end > $report_dir/repair_setup_before.rpt
+  repair_design
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+} else {
+  set_dont_use $hold_dont_use_cells
+  set before [count_cells hold*]
+  report_checks -path_delay min -group_path_count 20 -format end > $report_dir/repair_${tag}_before.rpt
+  repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 20
+  set after [count_cells hold*]
+  set file [open $report_dir/repair_${tag}_buffers.rpt w]
+  puts $file "hold buffers before $before after $after added [expr {$after - $before}]"
+  close $file
+  puts "Repair: [expr {$after - $before}] hold buffers at $corner, $after in all"
+}
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set summary [open $report_dir/repair_${tag}_timing.rpt w]
+foreach corner $corners {
+  puts $summary [format "%s setup worst %8.1f ps  TNS %10.1f ps  hold worst %8.1f ps  TNS %10.1f ps" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+close $summary
+report_checks -corner [lindex $corners 0] -path_delay max -group_path_count 20 -format end > $report_dir/repair_${tag}_setup_end.rpt
+report_checks -corner [lindex $corners end] -path_delay min -group_path_count 20 -format end > $report_dir/repair_${tag}_hold_end.rpt
+report_design_area
+
+write_db $build_dir/repair_$tag.odb
