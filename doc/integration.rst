@@ -64,9 +64,62 @@ Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output
 to drive 10 fF. A neighbour that drives or loads the pins harder must say so,
 because the block's port timing was closed at those values.
 
+Pin order
+~~~~~~~~~
+
+The table below is written by ``scripts/pin_order.tcl`` (``make pin-order``)
+from the final database, so it is regenerated with every run. Order counts
+from the north end of the west and east edges and from the west end of the
+north and south edges. An offset is the pin centre's distance from the die's
+south-west corner along the edge (y on the west and east edges, x on the
+north and south edges). Every bus runs with bit 0 first in that order, so
+bit 0 is the northmost pin of a west or east bus and the westmost pin of a
+north or south bus. Pins are snapped to the 48 nm track grid of M4 and M5,
+so the steps inside a range vary slightly. The pitch column gives the mean
+step and, where the steps differ, their spread. The offset of every pin is
+in ``sesia_fcp_pins.csv`` in the hand-off folder.
+
+.. include:: pin_order.rst
+
+Abutment with the MAC
+~~~~~~~~~~~~~~~~~~~~~
+
+The link MAC abuts the east edge. Its west edge must carry the ``mac_``
+signals in the same order, from north to south: ``mac_valid``, ``mac_sop``,
+``mac_eop``, ``mac_error``, ``mac_circuit[0]`` to ``mac_circuit[6]``,
+``mac_bytes[0]`` to ``mac_bytes[4]`` and ``mac_flit[0]`` to ``mac_flit[255]``,
+each at the offset of its partner in ``sesia_fcp_pins.csv``. Flit bit i
+belongs to byte i/8 of the flit, so ``mac_flit[0]``, the lowest bit of byte
+0, is the northmost flit pin. ``make pin-order`` fails when the east edge of
+the database differs from this sequence. Its failing case,
+``make pin-order-negative``, swaps ``mac_flit[7]`` and ``mac_flit[8]``.
+
+The pins are M4 shapes of 0.204 x 0.024 um that touch the east die edge. The
+block has no halo of its own, so the MAC's pins meet them directly or by a
+short M4 stub. Every ``mac_`` output leaves a register in the egress, and no
+signal runs from the MAC back into the block, because the MAC has no ready.
+
 
 Clocks and phase alignment
 --------------------------
+
+The chip gives the block three clock inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Port
+     - What the chip must give
+   * - ``clk_core``
+     - 800 MHz (1.25 ns) from the spine, running in functional mode and
+       through every reset, held at 0 during scan shift
+   * - ``spine_sync``
+     - a pulse of one ``clk_core`` cycle from the same spine, timed as a
+       ``clk_core`` input with 500 ps outside the block, and sampled at the
+       same ``clk_core`` edge by every block on the root
+   * - ``scan_clk``
+     - 100 MHz in test mode only, held at 0 in functional mode
 
 The spine brings ``clk_core`` (800 MHz) and ``spine_sync`` to every port from
 one root. The block makes ``clk_half`` and ``clk_qtr`` itself, by dividing
@@ -104,14 +157,140 @@ block's divided clocks, and every output on them, stay X until a sync pulse
 arrives, so such a simulation must send a pulse, during or after the chip
 reset, before it judges those outputs.
 
+Ports on the divided clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block exports no divided clock, so a port on ``clk_half`` or ``clk_qtr``
+gets only that clock's phase at the boundary. Its partner on the chip side
+runs on its own divided clock from the same root and the same sync pulse.
+In the timing views these ports are timed against ``clk_core``. Their setup
+and hold arcs count from a rising ``clk_core`` edge at the ``clk_core`` pin,
+and so do their clock-to-output arcs. The chip must therefore time them over
+two ``clk_core`` cycles (``clk_half``: ``noc_``, ``axi_``) or four
+(``clk_qtr``: ``time_valid``, ``time_count``), against the edges that are
+divided-clock edges. For a block instance ``u_fcp`` that could read as
+follows::
+
+    set half_in [get_pins -filter "direction == input" {u_fcp/noc_* u_fcp/axi_*}]
+    set half_out [get_pins -filter "direction == output" {u_fcp/noc_* u_fcp/axi_*}]
+    set qtr_in [get_pins u_fcp/time_*]
+    set_multicycle_path 2 -setup -end -to $half_in
+    set_multicycle_path 1 -hold -end -to $half_in
+    set_multicycle_path 2 -setup -start -from $half_out
+    set_multicycle_path 1 -hold -start -from $half_out
+    set_multicycle_path 4 -setup -end -to $qtr_in
+    set_multicycle_path 3 -hold -end -to $qtr_in
+
+The model reaches those registers through the divided-clock muxes'
+test-mode path, a matched delay of two hold buffers that stands in for the
+divider flop. The read-back in section Hand-off views compares every port
+arc with the netlist on the real divided clocks, and for these ports the two
+agree within 5 ps at SS and FF.
+
+The block's clock insertion delay is part of every arc. The views also carry
+it as clock tree path arcs on the clock pin, and the chip must time the
+block with a propagated clock, because with an ideal clock OpenSTA takes that
+insertion out of the arcs again. In run 7 the latest path from ``clk_core``
+to a sink is 442 ps at SS, 362 ps at TT and 319 ps at FF, and the earliest
+(the sync and divider flops on the root) 29 ps at SS.
+
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's port registers (``at_mean_arrival`` in the SDC). The
+block takes the rest of the cycle, less the clock uncertainty of the
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 20 20
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - west
+     - ``noc_`` link and credit return
+     - ``clk_half``
+     - 1,100 of 2,500
+     - 1,100 of 2,500
+   * - west
+     - ``spine_sync``
+     - ``clk_core``
+     - 500 of 1,250
+     -
+   * - east
+     - ``mac_``
+     - ``clk_core``
+     -
+     - 500 of 1,250
+   * - north
+     - ``axi_``
+     - ``clk_half``
+     - 1,250 of 2,500
+     - 1,250 of 2,500
+   * - north
+     - ``time_valid``, ``time_count``
+     - ``clk_qtr``
+     - 2,500 of 5,000
+     -
+   * - south
+     - ``scan_in``, ``scan_out`` in functional mode
+     - ``clk_core``
+     - 500 of 1,250
+     - 500 of 1,250
+   * - south
+     - ``core_rst_n``, ``half_rst_n``, ``qtr_rst_n``
+     - ``clk_core``
+     - 500, and at most 1,250 from pin to first synchronizer flop
+     -
+   * - all
+     - every port in shift mode
+     - ``scan_clk``
+     - 4,000 of 10,000
+     - 4,000 of 10,000
+
+The reset pins have no hold requirement, and ``test_mode`` and ``scan_en``
+are static. In run 7 the mean arrivals at SS are 326 ps (``clk_core``),
+317 ps (``clk_half``) and 301 ps (``clk_qtr``), and at FF 209, 181 and
+184 ps.
+
 
 Reset sequencing
 ----------------
 
-The chip reset is all three resets low together for at least 32 ``clk_core``
-cycles, with ``clk_core`` running so that the synchronizers can release. It
-is the only reset that clears the configuration, the calendar selection and
-the phase lock. It must follow every use of test mode, because scan shift
+Each reset pin is synchronized on its own clock for assertion and release,
+so the clocks must run during every reset. The minimum low times below are
+those of Sesia-FCP ports and registers, section Minimum reset length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Reset
+     - Minimum low time (``clk_core`` cycles)
+     - Clears
+   * - ``core_rst_n``
+     - 34
+     - the ``clk_core`` domain
+   * - ``half_rst_n``
+     - 36
+     - the ``clk_half`` domain
+   * - ``qtr_rst_n``
+     - 40
+     - the ``clk_qtr`` domain
+   * - chip reset, all three low, counted from the last to fall
+     - 40
+     - all three domains, the configuration, the calendar selection and the
+       phase lock
+
+The chip reset is the only reset that clears the configuration, the calendar
+selection and the phase lock. After it the block holds all three domains in
+reset until the first ``spine_sync`` has set the phase, and for 40
+``clk_core`` cycles more. It must follow every use of test mode, because scan shift
 leaves the divider and its lock in an unknown state. Set ``test_mode`` and
 ``scan_en`` to 0 before the chip reset is released.
 
@@ -149,8 +328,10 @@ port in mid-packet).
 Power
 -----
 
-The block's supply pins are M7 straps. VDD and VSS alternate, and straps of
-one net are 38.4 um apart, three pairs across the block. The macros are
+The block's supply pins are M7 straps that run the height of the core. VDD
+and VSS alternate, and in run 7 the straps of one net are 38.4 um apart,
+three pairs across the block. Their positions are in the second table of
+section Pin order. The chip joins them from M8. The macros are
 counted at 17 mW in all (3 mW for each 256x128, 2 mW for the 256x64 and 1 mW
 for each smaller macro). The logic power is taken from the sustained
 workload's activity and reported with the block's sign-off.
@@ -159,8 +340,45 @@ The static IR drop is signed off at under 3% on each rail, measured from the
 block's M7 pins down with ideal supplies at those pins. In the chip the drop
 of the grid above those pins adds to the block's own. The chip's limit must
 therefore be shared, and the chip grid gets only what is left after the
-block's measured drop. Until the block's figure has been measured, the chip
-grid should be planned with the full 3% assigned to the block.
+block's measured drop. For example, with a chip budget of 5% per rail and
+the block at 2.5%, the chip grid from the bumps to the block's M7 pins may
+drop 2.5%.
+
+The table gives the sign-off figures. Power is taken over the sustained
+workload in functional mode at TT, with activity from a simulation without
+cell delays, so glitch power is left out. The macros are counted from their
+Liberty views and the figures above, so power and drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Run 7
+     - Final run
+   * - total power (mW)
+     - 51.4
+     - not yet signed off
+   * - of which the eight macros (mW)
+     - 35.6
+     - not yet signed off
+   * - of which leakage (mW)
+     - 1.2
+     - not yet signed off
+   * - static drop on VDD, of 630 mV at SS
+     - 2.87% (20.1 mV)
+     - not yet signed off
+   * - static drop on VSS, of 630 mV at SS
+     - 6.10% (42.7 mV)
+     - not yet signed off
+   * - the block's share of the chip's drop budget per rail
+     - 6.10% (VSS sets it)
+     - not yet signed off
+
+Run 7 fed each rail over three M7 straps 38.4 um apart, and its VSS drop
+(worst at the calendar macro ``u_calendar/u_calendar_a``) is over the limit
+and over any share that a chip could give. The chip grid must be planned
+with the final run's figure, not with run 7's.
 
 
 Scan
@@ -215,24 +433,202 @@ sequencing).
 Hand-off views
 --------------
 
-The Makefile is planned to build these views from the signed-off routed
-database. None has been built yet.
+``make views`` writes every view from the final routed database into one
+folder, ``build/flow/views`` by default. ``VIEWS_DB`` and ``VIEWS_DIR`` name
+another database and folder, and ``VIEWS_RUN`` names the run in the
+manifest. Logs and work files go to ``VIEWS_DIR-work``. The Liberty views are
+written one corner and one mode to an OpenROAD session, because with several
+corners loaded a fast view takes the slow clock-to-output and hides hold
+misses at the chip level. They are written from the mode's SDC up to its port
+budgets and without ``set_driving_cell``, because ``write_timing_model`` would
+count the clock port's driving cell into every arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 72
 
-   * - View
-     - Contents
-   * - GDS
-     - layout of the block with the macro abstracts merged
-   * - LEF
-     - outline, pins and obstructions of the block
-   * - Liberty
-     - timing model of the block's ports at SS and FF
-   * - netlist
-     - Verilog netlist after scan insertion and the last ECO
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+   * - File
+     - Contents and use
+   * - ``manifest.json``
+     - every file of the folder with its generator, its source, its size and
+       SHA-256, with the run, the commit and the database's checksum
+   * - ``sesia_fcp.odb``
+     - the routed database itself, for OpenROAD
+   * - ``sesia_fcp.gds``
+     - the layout, merged at the chip's stream-out. The fakeram cells in it
+       are empty, because the kit has no layout for them.
+   * - ``sesia_fcp.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``, read
+       after the kit's technology LEF. It has every pin on its layer, the
+       M7 supply straps as ``VDD`` and ``VSS`` pins and obstructions over
+       the whole outline on M1 to M7, so the chip routes over the block on
+       M8 and M9 only.
+   * - ``sesia_fcp_func_ss.lib``, ``_tt``, ``_ff``
+     - timing model in the ``func`` mode at one corner. Read one corner in
+       a session and use a propagated clock.
+   * - ``sesia_fcp_shift_ss.lib``, ``_tt``, ``_ff``
+     - timing model in the ``shift`` mode, every arc on ``scan_clk``
+   * - ``sesia_fcp.v``
+     - netlist without supply pins and without fill, tap and decap cells,
+       for timing and simulation
+   * - ``sesia_fcp.pg.v``
+     - the same netlist with the supply pins connected
+   * - ``sesia_fcp_ss.spef``, ``_tt``, ``_ff``
+     - parasitics of the routed block for flat timing. They are sign-off's
+       own extraction when it is newer than the database, else OpenROAD's
+       with the platform rules, and the manifest says which. Either holds
+       one RC corner, so the three files carry the same values.
+   * - ``constraints/sesia_fcp_func.sdc``, ``_shift.sdc``, ``_common.sdc``
+     - the block's constraints. Read them from the hand-off folder, since
+       each mode sources the common file by that path. They also source the
+       sign-off tools' ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
+   * - ``sesia_fcp_pins.csv``
+     - edge, layer, order and offset of every pin (section Pin order)
+   * - ``scan_chains.rpt``
+     - length, inversion and end registers of every scan chain
+
+Read-back
+~~~~~~~~~
+
+``make views-check`` reads each view once with the tool that uses it and
+writes ``results.txt`` in ``VIEWS_DIR-work/check``. It fails on a missing
+file, a tool that stops or times out, and every mismatch below.
+
+* The manifest lists exactly the files of the folder, with matching checksums.
+* OpenROAD reads the LEF over the kit's technology LEF without warnings, and
+  its size, pins, layers, shapes and supply pins equal the database's.
+* OpenSTA reads each Liberty view without warnings, and its ports equal the
+  database's.
+* OpenSTA reads the netlist, the SPEF and the SDC at SS and at FF in each
+  mode, one corner a session, and finds sign-off's worst setup and hold
+  slack within 5 ps. Every loaded net must have parasitics.
+* The setup and hold slack of every data port, against an ideal clock edge
+  at the clock pin, is taken once from the netlist on its own clocks and
+  once from the Liberty view in a wrapper. They must agree within 10 ps.
+* KLayout reads the GDS, with one top cell inside the die.
+* ``doc/pin_order.rst`` must be the table of the database.
+
+``make views-check-negative`` removes ``mac_flit[7]`` from a copy of the
+LEF (``tests/cases/lef_drop_pin.py``), and the check must fail on that pin.
+
+The results for run 7 follow. They were taken on a copy of the run 7
+database and sign-off's parasitics, with the views of this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Worst slack (ps)
+     - Sign-off, run 7
+     - Read-back
+     - Path
+   * - setup, ``func``, SS
+     - -178.5
+     - -178.4
+     - ``u_pacing/slot_select[30]`` to ``u_queue_manager/head_next[1]``
+   * - hold, ``func``, SS
+     - -33.7
+     - -33.7
+     - ``u_regs/g_circuit[6].size[7]`` to the SI pin of ``g_circuit[11].size[7]``
+   * - setup, ``func``, FF
+     - 255.5
+     - 255.5
+     - ``u_pacing/slot_select[30]`` to ``u_queue_manager/head_next[0]``
+   * - hold, ``func``, FF
+     - -72.0
+     - -72.0
+     - ``u_regs/g_circuit[36].size[0]`` to the SI pin of ``g_circuit[11].size[0]``
+   * - setup, ``shift``, SS
+     - 4,517.9
+     - 4,517.9
+     - ``scan_lockup_15_0`` to ``u_qtr_reset_sync/second_stage``
+   * - hold, ``shift``, FF
+     - -72.0
+     - -72.0
+     - as ``func`` at FF
+
+The port slacks of the Liberty views differ from the netlist's by at most the
+figures below (model less netlist, over every timed port, in ps). A positive
+figure means the model is optimistic. The four ``axi_rdata`` bits of section
+Known weaknesses are left out and listed in ``results.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - ``func`` SS
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` FF
+   * - input setup
+     - +3.1
+     - +3.4
+     - 0.0
+     - 0.0
+   * - input hold
+     - -5.0
+     - -3.5
+     - -0.1
+     - 0.0
+   * - output setup
+     - +6.2
+     - +8.6
+     - +6.2
+     - +8.6
+   * - output hold
+     - +34.8
+     - +18.2
+     - +31.6
+     - +14.8
+
+In ``shift`` every register is on ``scan_clk``, which enters at its own pin,
+so the inputs agree exactly there. The few ps of the ``func`` inputs are the
+difference between the matched delay and the divider flop. Output hold is not
+judged, for the reason given under Known weaknesses. In all, 124 items
+passed and none failed, and both failing cases failed as they must.
+
+
+Known weaknesses
+----------------
+
+The design has these weaknesses at its boundary.
+
+* Clearing ``CTRL.enable`` cuts a packet that is partly on the ``mac_`` pins
+  without ``mac_eop`` or ``mac_error``, and the MAC cannot see the bit
+  (Sesia-FCP specification, section Disabling the port in mid-packet).
+* A core reset cuts packets on the ``mac_`` pins in the same way.
+* The divider has no reset, so the divided clocks are unknown until the first
+  sync pulse, and scan shift leaves the divider and its lock in an unknown
+  state. A chip reset must follow every use of test mode.
+* The first sync pulse after a chip reset may shorten one divided cycle. The
+  block stays in reset until then, so a chip must not expect ``noc_ready`` or
+  the AXI ready signals before that pulse.
+
+The views have these limits.
+
+* A timing model carries no derate. The block's 5% OCV and the 10% on the
+  fakeram macros, which only have a typical view, are not in its arcs, and a
+  chip derate does not reach the setup and hold values.
+* The model keeps one clock-to-output delay, the latest, and uses it for
+  hold too. Its output hold slack is optimistic by up to 35 ps at SS and
+  18 ps at FF in run 7, so hold at the MAC and at the network's inputs
+  must be checked in flat timing with the netlist and SPEF, or with that
+  margin.
+* ``axi_rdata[26]`` to ``axi_rdata[28]`` and ``axi_rdata[30]`` are buffered
+  inside the block from the net of ``axi_rdata[25]``, so a load on
+  ``axi_rdata[25]`` slows them, which no timing model can show. At 10 fF
+  the model is 60 ps fast on them at SS.
+* Setup and hold arcs are scalars, taken with ideal input edges, so the slew
+  of the chip's driver is not in them.
+* ``axi_wstrb[3:0]`` and ``axi_wdata`` bits 21 and 24 to 30 reach no
+  register, and ``axi_rdata[24]``, ``axi_rdata[29]`` and
+  ``noc_credit_circuit[6]`` are tied to 0 at ``CIRCUITS`` = 39, so these
+  ports have no arcs.
+* The SDCs need ``/opt/signoff/sdc.tcl``, and read in plain OpenSTA that
+  helper also counts the macros' clock pins into the mean arrival. The
+  worst slacks above are between registers and do not depend on it.
+* Run 7 does not sign off. Setup misses by 178.5 ps at SS, hold by 72.0 ps
+  at FF on 22 scan inputs in ``u_regs``, the clock pins of the gated
+  configuration subtrees see 344 ps of slew at TT, ``test_mode`` reaches the
+  clock gates' SE pins with 1.2 ns of slew at SS, and VSS drops 6.1%.
