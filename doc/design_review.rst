@@ -267,3 +267,142 @@ one of them fail.
      - pass (``+test=reset_assert``). The test cannot fail in zero-delay
        simulation, so the synchronous assertion is shown by timing of the
        synchronous reset paths.
+
+
+Found by the first full pass
+----------------------------
+
+Run 7, the first pass through routing and sign-off, showed three faults of
+the plan that no review had found. They are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R22
+     - Each macro column stacks 84 + 84 + 42 = 210 um of the 231 um core
+       height and blocks M1 to M4, so every horizontal wire between the
+       regions crosses a column on M6, which the grid shares. Global routing
+       ended with 2,553 overflowed tiles, 2,293 of them horizontal over the
+       columns, and setup at SS fell from +8.5 ps after the tree to -208 ps
+       on global-route parasitics.
+     - serious
+     - The banks stand in one row of mirrored pairs on the south edge, each
+       pair facing its own channel, and the small macros in facing pairs on
+       the north edge, so that wires cross the macros on M5 and M7 and M2 to
+       M6 run across the whole width over 43.6% of the core height. The
+       turned-bar arrangement was judged as well.
+     - ``scripts/trial_global_route.tcl`` on both arrangements after
+       placement, global route of run 8, ``scripts/check_floorplan.tcl``
+     - trial global route: rows 0 overflow, 652,158 um, -18.1 ps at SS
+       with ideal clocks; bars 0 overflow, 698,581 um, -31.9 ps (run 8
+       record)
+   * - R23
+     - The lowest ``rd_out`` pin of a 256x128 lies 48 nm above its bottom
+       edge, so the macro abutted below it breaks M4 spacing (five markers
+       in run 7).
+     - serious
+     - At least one halo between any two macros.
+     - ``scripts/check_floorplan.tcl`` (macro spacing), detailed routing
+       with no markers
+     - floorplan check passes on the trial placement; routing of run 8
+       in its record
+   * - R24
+     - Three M7 straps a net, 38.4 um apart, carry about 51 mW, and VSS
+       dropped 6.10% (42.7 mV) at the north-east calendar.
+     - serious
+     - M7 straps 10.8 um apart for each net, derived in the specification's
+       Power section from run 7's drop, and M5 straps placed so that each
+       bank channel has two of each net.
+     - the sign-off's ir check
+     - run 8 record
+
+
+Review of the run 8 floorplan
+-----------------------------
+
+The rows arrangement was reviewed before it went into the flow, by a
+reviewer who had no part in it and worked from the requirements, the
+specification and the floorplan and grid databases of a trial placement. The
+cases were worked with figures read from the databases, the kit's LEF and
+Liberty files and the platform's wire settings. Pin access was run on the
+macros alone, and every one of the 1,436 macro pins found an access point
+in all four orientations used. Each bank channel has 591 M3 and 438 M5
+tracks free for its 534 pins. Findings R25 to R32 came out of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R25
+     - The ``clk_core`` trunk budget of 110 ps assumed half the block height,
+       115.6 um. The north-east and south-east core corners are 232 um from
+       the clock pin, which a repeated ``BUFx12f`` line on M5 crosses in
+       about 109 ps at SS, with the platform's clock wire values 160 ps.
+     - serious
+     - The trees are judged on the clock-tree database against 320 ps, so
+       that routing may add 30 ps. The budget text gives the real distance.
+     - ``make check-clock-skew`` on the clock-tree and final databases
+     - run 8 record
+   * - R26
+     - The east bank channel had only one M5 pair, so its rails were up to
+       10.1 um from a strap, about 1.7% by the square law of the Power
+       section.
+     - minor
+     - M5 straps start 3.9 um inside the core, two of each net in each bank
+       channel.
+     - the sign-off's ir check
+     - run 8 record
+   * - R27
+     - The backs of the bank pairs stood 4.66 um apart, which left 319 rows
+       of 0.59 um between the halos.
+     - minor
+     - The backs stand exactly two halos apart.
+     - ``scripts/check_floorplan.tcl``, floorplan report
+     - gap 4.02 um, no rows between the backs (floorplan of run 8)
+   * - R28
+     - 54 of the 147 north pins lay over the calendars.
+     - minor
+     - The ``axi_`` pins are spread over the open stretches beside and
+       between the calendars only.
+     - floorplan database
+     - no north pin over a calendar (floorplan of run 8)
+   * - R29
+     - 187 of the 545 west pins sat on M4 tracks blocked by the via pads of
+       the first M5 pair, 1.3 um inside the core.
+     - minor
+     - The first M5 strap moves to 3.9 um inside the core.
+     - detailed routing with no markers
+     - run 8 record
+   * - R30
+     - M2 and M4 cross the full width over 43.6% of the core height, not
+       most of it, and a third of the M4 tracks in that band carry via pads.
+     - note
+     - Stated as measured in the specification.
+     - global route with no overflow
+     - run 8 record
+   * - R31
+     - The specification gave clusters of 20 sinks within 40 um and the
+       settings 30 within 45 um.
+     - minor
+     - The specification follows the settings.
+     - none needed
+     - done
+   * - R32
+     - The M7 straps take 13% of the M7 tracks, not a tenth.
+     - note
+     - Corrected in the Power section.
+     - none needed
+     - done

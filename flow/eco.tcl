@@ -37,11 +37,15 @@ report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/eco_${corner}_hold_before.rpt
 
 # Repair
+# The global router follows the edits from here on, as an incremental route.
 # Cells that are not changed are locked around legalization, so that only new
 # and resized cells move.
 set cells_before [llength [$block getInsts]]
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+set_global_routing_layer_adjustment M2 $routing_adjustment_m2
+global_route -start_incremental
 set_dont_use $hold_dont_use_cells
 if {$corner eq "WC"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -58,29 +62,29 @@ foreach inst [$block getInsts] {
 puts $report "cells added [expr {[llength [$block getInsts]] - $cells_before}] changed or added [llength $changed]"
 puts "ECO: [llength $changed] cells added or resized at $corner"
 
-if {[llength $changed]} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+set changed_names [dict create]
+foreach inst $changed { dict set changed_names [$inst getName] 1 }
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
-  remove_fillers
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 
-  # Nets of the changed cells are routed again
-  global_route -start_incremental
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      }
+# Nets of the changed cells are routed again
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $report_dir/eco_${corner}_congestion.rpt
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_${corner}_congestion.rpt
+if {[llength $changed]} {
   detailed_route -output_drc $report_dir/eco_${corner}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
   extract ${corner}_after
 }
