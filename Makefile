@@ -328,6 +328,13 @@ check-floorplan-negative: place
 	  echo "check_floorplan passed on tests/cases/floorplan_wrong_targets.tcl"; exit 1; \
 	fi
 	@grep -c '^FAIL:' $(FLOW_BUILD)/logs/check_floorplan_negative.log | xargs echo "check_floorplan failed as it must, items:"
+	@if CHECK_SETTINGS=tests/cases/floorplan_wrong_macro_targets.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_negative_macros.log 2>&1; then \
+	  echo "check_floorplan passed on tests/cases/floorplan_wrong_macro_targets.tcl"; exit 1; \
+	fi
+	@for item in 'channel between' 'halo of 3.0' 'cross the whole core'; do \
+	  grep -q "^FAIL: .*$$item" $(FLOW_BUILD)/logs/check_floorplan_negative_macros.log || \
+	  { echo "check_floorplan did not fail on $$item"; exit 1; }; done
+	@echo "check_floorplan failed on the macro targets as it must"
 
 # Own checks: SLVT share, clock insertion and skew, scan shift
 include scripts/checks/checks.mk

@@ -5,32 +5,6 @@ read_corner_libraries
 read_db $build_dir/scan.odb
 read_sdc $sdc_func
 
-# scan_en and test_mode are left free in the flow, so that repair builds
-# buffer trees for both. Under case analysis it leaves a constant net alone,
-# and test_mode drove 494 pins unbuffered that way.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
-# The select pins of the clock muxes are held (dont_touch below), and the
-# resizer stops on a net that has such a load. So test_mode keeps only those
-# pins and a buffer, and every other load moves behind the buffer, where
-# repair can build its tree. The port's own net is held as well.
-set block [ord::get_db_block]
-set test_net [[$block findBTerm test_mode] getNet]
-set held_cells [lmap cell [get_cells {u_clock_gen/u_test_mux/* u_clock_gen/u_half_mux/* u_clock_gen/u_qtr_mux/* u_clock_gen/u_match_delay*}] { sta::sta_to_db_inst $cell }]
-set test_tree [odb::dbNet_create $block test_mode_tree]
-set moved 0
-foreach iterm [$test_net getITerms] {
-  if {[$iterm getInst] in $held_cells} continue
-  $iterm disconnect
-  $iterm connect $test_tree
-  incr moved
-}
-set test_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] test_mode_buffer]
-[$test_buffer findITerm A] connect $test_net
-[$test_buffer findITerm Y] connect $test_tree
-$test_net setDoNotTouch 1
-puts "Placement: $moved test_mode loads moved behind test_mode_buffer"
-
 # Parasitics estimate
 # Clock nets will be routed on M5, which has about a third of the platform's
 # average clock wire resistance.
@@ -83,6 +57,23 @@ foreach pattern $clock_generator_cells {
     $inst setPlacementStatus FIRM
     set row [expr {$row + $row_height}]
   }
+}
+
+# Buffer trees of the static controls
+# Repair leaves a net under case analysis alone, and test_mode drove 494 pins
+# unbuffered that way in run 7. scan_en and test_mode therefore get trees of
+# their own, built by location. The select pins of the clock muxes are held
+# (dont_touch above), so they stay on the test_mode port's net with the
+# tree's root buffer.
+source flow/buffer_tree.tcl
+set held_cells [lmap cell [get_cells {u_clock_gen/u_test_mux/* u_clock_gen/u_half_mux/* u_clock_gen/u_qtr_mux/* u_clock_gen/u_match_delay*}] { sta::sta_to_db_inst $cell }]
+foreach port {scan_en test_mode} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $held_cells} { lappend loads $iterm }
+  }
+  build_buffer_tree $port_net $loads ${port}_tree
 }
 
 set_dont_touch [get_nets -of_objects [get_pins {u_clock_gen/u_test_mux/u_ao/A1 u_clock_gen/u_test_mux/u_ao/B1 u_clock_gen/u_half_mux/u_ao/A1 u_clock_gen/u_half_mux/u_ao/B1 u_clock_gen/u_qtr_mux/u_ao/A1 u_clock_gen/u_qtr_mux/u_ao/B1}]]
@@ -143,9 +134,6 @@ close $worst_paths
 unsuppress_message STA 2204
 
 # Every endpoint must be constrained
-# The check is made in functional mode, with scan_en and test_mode held low
-# as the mode's SDC holds them, because the scan enable pins have no budget.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]

@@ -69,6 +69,11 @@ set clock_wire_layer M5
 set place_density 0.60
 set setup_repair_margin 10
 set max_placed_utilization 0.75
+# Buffer trees of scan_en and test_mode
+set buffer_tree_fanout 24
+set buffer_tree_leaf_master BUFx4_ASAP7_75t_L
+set buffer_tree_upper_master BUFx8_ASAP7_75t_L
+set buffer_tree_top_master BUFx12f_ASAP7_75t_L
 # RVT is kept for hold buffers, so repair before the tree uses LVT and SLVT only.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
 set sdc_func constraints/sesia_fcp_func.sdc
