@@ -4,11 +4,20 @@ Sesia-FCP integration notes
 Sesia-FCP (``sesia_fcp``) is a flat hard block with eight fakeram macros,
 placed 32 times on each die of the training-fabric chip. It is built with
 ``CIRCUITS`` = 39. Its core is 115.56 x 231.12 um and its outline, with the
-core margins, 117.72 x 235.44 um. The outline follows the synthesized cell
-area, so a change of ``CIRCUITS`` changes it. The link MAC abuts the block on
-the east edge, and the on-die network and the chip control bus reach it from
-the west and north. The behaviour at every pin is given in Sesia-FCP ports
-and registers.
+core margins, 117.72 x 235.44 um. The outline is frozen with the RTL, so the
+floorplan stage takes it from the flow settings and not from the synthesized
+cell area. The link MAC abuts the block on the east edge, and the on-die
+network and the chip control bus reach it from the west and north. The
+behaviour at every pin is given in Sesia-FCP ports and registers.
+
+The four data banks stand in one row along the south edge of the core, up
+to y = 86.16 um (88.16 um with the halo), in two mirrored pairs. Each pair
+faces a channel of its own, banks 0 and 1 the west channel (x = 17.80 to
+40.45 um) and banks 2 and 3 the east channel (x = 77.90 to 99.90 um). The
+two calendars, the check-bit macro and the tag macro stand in two facing
+pairs along the north edge, from y = 191.26 um (189.26 um with the halo).
+Their places and orientations are given in Sesia-FCP specification, section
+Macros.
 
 
 Pins
@@ -16,48 +25,81 @@ Pins
 
 Pins are placed by edge as below, on M4 on the west and east edges and on M5
 on the north and south edges, each group spread evenly over its stretch of
-edge. Signals are routed on M2 to M7, and the supply pins are M7 straps.
+edge. No pin lies beside or over a macro. The west pins all lie north of the
+bank row, the east pins between the bank row and the north macros, the
+north pins in the open stretches beside and between the north macros and
+the south pins in the mouths of the two bank channels. The stretch of a group runs
+from its first to its last pin centre, as y on the west and east edges and
+as x on the north and south edges, from the die's south-west corner. The
+pitch is the mean step between neighbouring pins of the group. Signals are
+routed on M2 to M7, and the supply pins are M7 straps (section Power).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 42 16 10 20
 
    * - Edge
      - Pins, in order
+     - Stretch (um)
+     - Pitch (um)
      - Clock and budget
    * - west, north end
      - ``noc_valid``, ``noc_ready``, ``noc_sop``, ``noc_eop``,
-       ``noc_circuit``, ``noc_bytes``, above the macro columns
+       ``noc_circuit``, ``noc_bytes``
+     - 226.5 to 232.1
+     - 0.35
      - ``clk_half``, 1.1 ns in and out
    * - west
      - ``noc_data[0]`` to ``noc_data[511]`` in bit order, north to south,
-       bits 255:0 beside the north pair of data macros (banks 0 and 1) and
-       bits 511:256 beside the middle pair (banks 2 and 3), about 0.32 um
-       apart
+       bits 422:0 north of the clock pins and bits 511:423 south of them
+     - 94.3 to 225.1
+     - 0.25
      - ``clk_half``, 1.1 ns in
    * - west, middle
-     - ``spine_sync``, ``clk_core``, ``scan_clk``, in a 2 um gap in the data
-       pins at half the core height
+     - ``spine_sync``, ``clk_core``, ``scan_clk``, in a gap of about 2 um in
+       the data pins at half the core height
+     - 117.4 to 118.0
+     - 0.34
      - ``spine_sync`` 40% of ``clk_core``
    * - west, south end
      - ``noc_credit_valid``, ``noc_credit_clear``, ``noc_credit_circuit``,
-       ``noc_credit_count``, beside the check-bit macro
+       ``noc_credit_count``, just north of the bank row
+     - 89.3 to 93.0
+     - 0.31
      - ``clk_half``, 1.1 ns out
    * - east
      - ``mac_valid``, ``mac_sop``, ``mac_eop``, ``mac_error``,
        ``mac_circuit``, ``mac_bytes``, then ``mac_flit[0]`` to
-       ``mac_flit[255]`` in bit order, north to south, starting south of the
-       calendar macros
+       ``mac_flit[255]`` in bit order, north to south, all between the bank
+       row and the north macros
+     - 89.3 to 188.1
+     - 0.36
      - ``clk_core``, 0.5 ns out
    * - north
-     - ``axi_`` channels on the west half (AW, W, B, AR, R), ``time_valid``
-       and ``time_count`` on the east half
-     - AXI on ``clk_half``, 1.25 ns, time on ``clk_qtr``, 2.5 ns
+     - ``axi_`` channels in the order AW, W, B, AR, R, spread over three
+       stretches. The first lies west of calendar A and ends at
+       ``axi_wdata[12]``, the second lies between the calendars and holds
+       ``axi_wdata[13]`` to ``axi_wdata[29]``, and the third runs from
+       calendar B to the check-bit macro.
+     - 2.2 to 9.8, 22.4 to 26.2 and 38.7 to 53.7
+     - 0.24
+     - ``clk_half``, 1.25 ns
+   * - north
+     - ``time_valid``, ``time_count``, east of the tag macro
+     - 95.8 to 115.4
+     - 0.61
+     - ``clk_qtr``, 2.5 ns
    * - south
      - ``core_rst_n``, ``half_rst_n``, ``qtr_rst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in[15:0]`` west of the west macro column,
-       ``scan_out[15:0]`` east of the east column
+       ``scan_en``, ``scan_in[15:0]``, in the mouth of the west bank channel
+     - 21.2 to 37.1
+     - 0.79
      - asynchronous or static, scan data 40% of ``scan_clk``
+   * - south
+     - ``scan_out[15:0]``, in the mouth of the east bank channel
+     - 81.4 to 96.4
+     - 1.00
+     - scan data 40% of ``scan_clk``
 
 Input budgets are taken from the mean clock arrival at the port registers.
 Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output
@@ -68,7 +110,10 @@ Pin order
 ~~~~~~~~~
 
 The table below is written by ``scripts/pin_order.tcl`` (``make pin-order``)
-from the final database, so it is regenerated with every run. Order counts
+from the database that ``VIEWS_DB`` names, the final database by default.
+The signal pins do not move after the floorplan stage, but the supply straps
+are made with the power grid, so the second table lists them only when it is
+written from the power grid stage or a later one. Order counts
 from the north end of the west and east edges and from the west end of the
 north and south edges. An offset is the pin centre's distance from the die's
 south-west corner along the edge (y on the west and east edges, x on the
@@ -76,8 +121,10 @@ north and south edges). Every bus runs with bit 0 first in that order, so
 bit 0 is the northmost pin of a west or east bus and the westmost pin of a
 north or south bus. Pins are snapped to the 48 nm track grid of M4 and M5,
 so the steps inside a range vary slightly. The pitch column gives the mean
-step and, where the steps differ, their spread. The offset of every pin is
-in ``sesia_fcp_pins.csv`` in the hand-off folder.
+step and, where the steps differ, their spread. A range that jumps a macro
+has one long step at each jump, so ``axi_wdata`` shows steps of up to
+12.6 um where it crosses the two calendars. The offset of every pin is in
+``sesia_fcp_pins.csv`` in the hand-off folder.
 
 .. include:: pin_order.rst
 
@@ -94,10 +141,12 @@ belongs to byte i/8 of the flit, so ``mac_flit[0]``, the lowest bit of byte
 the database differs from this sequence. Its failing case,
 ``make pin-order-negative``, swaps ``mac_flit[7]`` and ``mac_flit[8]``.
 
-The pins are M4 shapes of 0.204 x 0.024 um that touch the east die edge. The
-block has no halo of its own, so the MAC's pins meet them directly or by a
-short M4 stub. Every ``mac_`` output leaves a register in the egress, and no
-signal runs from the MAC back into the block, because the MAC has no ready.
+The pins are M4 shapes of 0.204 x 0.024 um that touch the east die edge,
+with centres from y = 89.34 um (``mac_flit[255]``) to 188.08 um
+(``mac_valid``). The block has no halo of its own, so the MAC's pins meet
+them directly or by a short M4 stub. Every ``mac_`` output leaves a register
+in the egress, and no signal runs from the MAC back into the block, because
+the MAC has no ready.
 
 
 Clocks and phase alignment
@@ -185,7 +234,7 @@ The model reaches those registers through the divided-clock muxes'
 test-mode path, a matched delay of two hold buffers that stands in for the
 divider flop. The read-back in section Hand-off views compares every port
 arc with the netlist on the real divided clocks, and for these ports the two
-agree within 5 ps at SS and FF.
+agreed within 5 ps at SS and FF in run 7.
 
 The block's clock insertion delay is part of every arc. The views also carry
 it as clock tree path arcs on the clock pin, and the chip must time the
@@ -328,13 +377,15 @@ port in mid-packet).
 Power
 -----
 
-The block's supply pins are M7 straps that run the height of the core. VDD
-and VSS alternate, and in run 7 the straps of one net are 38.4 um apart,
-three pairs across the block. Their positions are in the second table of
-section Pin order. The chip joins them from M8. The macros are
-counted at 17 mW in all (3 mW for each 256x128, 2 mW for the 256x64 and 1 mW
-for each smaller macro). The logic power is taken from the sustained
-workload's activity and reported with the block's sign-off.
+The block's supply pins are M7 straps that run the height of the core, from
+y = 2.151 to 233.289 um. VDD and VSS alternate, and the straps of one net
+are 10.8 um apart, 11 VDD and 11 VSS across the block, each 0.544 um wide.
+The westmost strap is VSS at x = 3.08 um and the eastmost VDD at
+x = 116.48 um. Their positions are in the second table of section Pin order.
+The chip joins them from M8. The macros are counted at 17 mW in all (3 mW
+for each 256x128, 2 mW for the 256x64 and 1 mW for each smaller macro). The
+logic power is taken from the sustained workload's activity and reported
+with the block's sign-off.
 
 The static IR drop is signed off at under 3% on each rail, measured from the
 block's M7 pins down with ideal supplies at those pins. In the chip the drop
@@ -377,8 +428,9 @@ Liberty views and the figures above, so power and drop are estimates.
 
 Run 7 fed each rail over three M7 straps 38.4 um apart, and its VSS drop
 (worst at the calendar macro ``u_calendar/u_calendar_a``) is over the limit
-and over any share that a chip could give. The chip grid must be planned
-with the final run's figure, not with run 7's.
+and over any share that a chip could give. Run 8 has the denser straps
+above for that reason, and its drop has not been measured yet. The chip
+grid must be planned with the final run's figure, not with run 7's.
 
 
 Scan
@@ -615,10 +667,10 @@ The views have these limits.
   18 ps at FF in run 7, so hold at the MAC and at the network's inputs
   must be checked in flat timing with the netlist and SPEF, or with that
   margin.
-* ``axi_rdata[26]`` to ``axi_rdata[28]`` and ``axi_rdata[30]`` are buffered
-  inside the block from the net of ``axi_rdata[25]``, so a load on
+* In run 7 ``axi_rdata[26]`` to ``axi_rdata[28]`` and ``axi_rdata[30]`` are
+  buffered inside the block from the net of ``axi_rdata[25]``, so a load on
   ``axi_rdata[25]`` slows them, which no timing model can show. At 10 fF
-  the model is 60 ps fast on them at SS.
+  the run 7 model is 60 ps fast on them at SS.
 * Setup and hold arcs are scalars, taken with ideal input edges, so the slew
   of the chip's driver is not in them.
 * ``axi_wstrb[3:0]`` and ``axi_wdata`` bits 21 and 24 to 30 reach no

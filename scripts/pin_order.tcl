@@ -95,6 +95,11 @@ foreach edge {west east north south} {
 }
 # fields: name direction edge layer key order offset base bit
 
+# A database without a power grid gives no supply pins to list
+if {![llength $supplies]} {
+  fail "no VDD or VSS pin shapes in the database, which must come from the power grid stage or later"
+}
+
 # CSV for the hand-off
 set file [open $csv_file w]
 puts $file "pin,direction,edge,layer,order,offset_um"
