@@ -229,6 +229,32 @@ foreach iterm $macro_sinks {
   puts [format "Clock tree: %s gets %s on %s" [plain [$macro getName]] [$buffer getName] [plain [$best getName]]]
 }
 
+# Clock gate delay
+# The tree builder brought the gated subtrees in about 30 ps ahead of the
+# other clk_core registers (266.9 ps against 320.0 ps latest at SS on the
+# run 8 tree), which made the shift-mode skew 90.2 ps. One BUFx4 in front of
+# each gate's clock pin delays its subtree to the middle of the spread.
+set gate_delay_master BUFx4_ASAP7_75t_L
+set gate_count 0
+foreach cell [get_cells -hierarchical *u_icg] {
+  set gate [sta::sta_to_db_inst $cell]
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set delayed_net [odb::dbNet_create $block clock_gate_delay_net_$gate_count]
+  $delayed_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$db findMaster $gate_delay_master] clock_gate_delay_$gate_count]
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $delayed_net
+  $clock_pin disconnect
+  $clock_pin connect $delayed_net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr gate_count
+}
+puts "Clock tree: a delay buffer in front of each of $gate_count clock gates"
+detailed_placement
+
 # Clock nets keep the tree builder's non-default rules through routing.
 report_design_area
 write_db $build_dir/cts.odb
