@@ -98,3 +98,25 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 57.4% placed
      - 53,944 placed, 68,260 final
      - r07_first_full_pass.rst
+   * - 8
+     - 7056eeb synthesis, flow before bae201a, two arrangements
+     - placement and global route
+     - -18.1 (rows, global route, ideal)
+     - -1.82
+     - not run
+     - 0 (rows), 0 (bars)
+     - not run
+     - 115.56 x 231.12, 57%
+     - not recorded
+     - r08_floorplan_trials.rst
+   * - 9
+     - 912b561 from the clock tree, placement of 5adb8d4
+     - routing (ECO crashed)
+     - +9.6 (global route, after repair)
+     - 0
+     - -4.46 ps at FF (ECO's extraction)
+     - 0
+     - 0 markers
+     - 115.56 x 231.12
+     - 3,143 hold buffers
+     - r09_routed_new_floorplan.rst

@@ -17,12 +17,19 @@ against the east edge at the north.
 
 ## Status
 
-The RTL is frozen at commit bd5c44f. Run 7 took it through scan, clock trees, routing, fill and
-GDS, and made the whole `signoff run` on the result. It is **not signed off**: the verdict of its second whole run is
-SIGNOFF OPEN, and every miss stands in `signoff/pending` with its figure. The figures below come from
-run 7 (`runs/r07_first_full_pass.rst`), made with the flow of commit 7494869; the bench,
-coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 560daec.
+The RTL is frozen at commit bd5c44f. The last whole sign-off is still run 7's, and the table
+below gives its figures (`runs/r07_first_full_pass.rst`, flow of commit 7494869). The design is
+**not signed off**: run 7's verdict is SIGNOFF OPEN, and every miss stands in
+`signoff/pending` with run 7's figure.
+
+Since then the flow was rebuilt for closure (runs 8 and 9, `runs/r08_floorplan_trials.rst`,
+`runs/r09_routed_new_floorplan.rst`): the banks stand in a row of mirrored pairs on the south
+edge, M7 supply straps are 10.8 um apart, synthesis keeps the RTL's names on memory flops,
+scan_en and test_mode have buffer trees, the chains are stitched by clock leaf after the
+tree, and hold is repaired one corner at a time. Run 9 routed the new floorplan with no
+global-route overflow, no routing markers, +9.6 ps setup at SS on global-route parasitics and
+3,143 hold buffers (11,742 in run 7), but its ECO stage crashed in detailed routing, so it has
+no final database, GDS or sign-off. Release 1.0 has not been made.
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -79,12 +86,12 @@ platform as installed there, Verilator 5, Icarus Verilog, and for the models the
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the four-state check, synthesis and placement, the floorplan and SLVT checks, scan stitching and the scan shift simulation (each with its failing case), and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the four-state check, synthesis and placement, the floorplan and SLVT checks (each with its failing case), and `signoff run --early` on the placed database |
 | `make bench`, `make verify` | `signoff run --only lock,design,bench` and the same with coverage and mutants |
 | `make place`, `make cts`, `make route`, `make gds` | the flow to each stage; each stage restarts when its inputs' content changes |
 | `make check-clock-skew`, `make check-scan-shift`, `make check-vt-share` | the project's own checks on the final database and netlist, each with a `-negative` target that must fail |
 | `make views` | LEF, Liberty at SS and FF, netlist, SPEF, GDS and both SDCs in `build/flow/views` |
-| `make signoff` | the flow to GDS and the whole sign-off |
+| `make signoff` | the flow to GDS, the whole sign-off, and every own check (`make own-checks`) |
 | `make model` | both Murphi models (outside CI, about 5 minutes) |
 
 `build/` holds every result and is never committed.
