@@ -141,14 +141,16 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route
 .PHONY: route
 route: $(FLOW_BUILD)/route.odb
 
-# ECO on the routed database: the last setup and hold misses at each corner
+# ECO on the routed database: the last setup and hold misses at each corner,
+# mended by flavour swaps that keep every wire (flow/eco.tcl)
 $(STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco
-	ECO_PASS=BC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_BC.log > /dev/null
 	ECO_PASS=WC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_WC.log > /dev/null
-	cp $(FLOW_BUILD)/eco_WC.odb $@
+	ECO_PASS=BC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_BC.log > /dev/null
+	ECO_PASS=CHECK $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_CHECK.log > /dev/null
+	cp $(FLOW_BUILD)/eco_BC.odb $@
 
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb

@@ -1,97 +1,248 @@
-# ECO on the routed database: setup and hold misses left after routing, at
-# one corner a session on extracted parasitics
-# ECO_PASS = BC (hold) reads route.odb, ECO_PASS = WC (setup and hold) reads
-# eco_BC.odb.
+# ECO on the routed database: the setup and hold misses left after routing,
+# mended without touching a wire.
+#
+# ASAP7's three threshold-voltage flavours of a cell share its footprint and
+# its pin shapes, so a swap between them (SLVT - LVT - RVT) keeps every route
+# and needs no new routing. An incremental detailed route of the whole block
+# crashed on this database (a segmentation fault after connectivity breaks on
+# nets that no edit had touched), which is why the stage makes no other edits.
+#
+# One corner a session, on parasitics extracted once from the routed wires:
+#   ECO_PASS = WC     reads route.odb, writes eco.spef; setup misses at SS get
+#                     faster cells on their paths, hold misses at SS slower
+#                     ones; the SS setup slack of every cell that a hold swap
+#                     could slow is written for the next pass
+#   ECO_PASS = BC     reads eco_WC.odb; hold misses at FF get slower cells,
+#                     only where the cell's SS setup slack leaves room
+#   ECO_PASS = CHECK  reads eco_BC.odb and reports the result at SS
+# Each pass writes eco_<pass>.rpt with the figures before and after and each
+# swap; a miss that no swap can mend is listed there as left.
 
 source flow/settings.tcl
-set corner [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "BC"}]
-if {$corner ni {WC BC}} { error "ECO: unknown pass $corner" }
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "WC"}]
+if {$pass ni {WC BC CHECK}} { error "ECO: unknown pass $pass" }
+set corner [expr {$pass eq "BC" ? "BC" : "WC"}]
 read_one_corner $corner
-read_db $build_dir/[expr {$corner eq "BC" ? "route" : "eco_BC"}].odb
+read_db $build_dir/[dict get {WC route BC eco_WC CHECK eco_BC} $pass].odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+# Shift paths are timed with the rest: scan_en is left free, test_mode cased.
 unset_case_analysis [get_ports scan_en]
-set_dont_touch [get_cells {u_clock_gen/u_test_mux/* u_clock_gen/u_half_mux/* u_clock_gen/u_qtr_mux/* u_clock_gen/u_match_delay*}]
-set_routing_layers -signal $routing_layers -clock M4-$top_routing_layer
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
-proc extract {tag} {
-  global platform_dir build_dir
+# Margins, in ps. The hold and setup margins cover the difference between
+# this extraction and sign-off's; the setup guard is the SS slack that a cell must
+# keep before a hold swap may slow it (an LVT to RVT swap adds up to about
+# 8 ps to a stage).
+set eco_hold_margin 3.0
+set eco_setup_margin 5.0
+set eco_setup_guard 40.0
+set eco_rounds 40
+
+if {$pass eq "WC"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_$tag.spef
-  read_spef $build_dir/eco_$tag.spef
+  write_spef $build_dir/eco.spef
 }
+read_spef $build_dir/eco.spef
 
-proc summary {file corner} {
-  puts $file [format "%s setup worst %8.1f ps  TNS %10.1f ps  hold worst %8.1f ps  TNS %10.1f ps" $corner \
+set report [open $report_dir/eco_${pass}.rpt w]
+proc summary {tag} {
+  global report corner
+  puts $report [format "%-6s %s setup worst %8.2f ps  TNS %10.2f ps  hold worst %8.2f ps  TNS %10.2f ps" $tag $corner \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  flush $report
+}
+summary before
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_${pass}_setup_before.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/eco_${pass}_hold_before.rpt
+
+# Flavours, from slow to fast
+proc flavour_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} { return [list $stem $vt] }
+  return {}
+}
+proc swap_target {master direction} {
+  set fv [flavour_of $master]
+  if {$fv eq ""} { return "" }
+  lassign $fv stem vt
+  set order {R L SL}
+  set i [lsearch $order $vt]
+  set j [expr {$direction eq "slower" ? $i - 1 : $i + 1}]
+  if {$j < 0 || $j >= [llength $order]} { return "" }
+  set target $stem[lindex $order $j]
+  if {[get_lib_cells -quiet */$target] eq ""} { return "" }
+  return $target
 }
 
-extract ${corner}_before
-set report [open $report_dir/eco_${corner}.rpt w]
-puts -nonewline $report "before "
-summary $report $corner
-report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_${corner}_setup_before.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $report_dir/eco_${corner}_hold_before.rpt
-
-# Repair
-# The global router follows the edits from here on, as an incremental route.
-# Cells that are not changed are locked around legalization, so that only new
-# and resized cells move.
-set cells_before [llength [$block getInsts]]
-set masters_before [dict create]
-foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
-set_global_routing_layer_adjustment $routing_layers $routing_adjustment
-set_global_routing_layer_adjustment M2 $routing_adjustment_m2
-global_route -start_incremental
-set_dont_use $hold_dont_use_cells
-if {$corner eq "WC"} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+# Cells that a swap may touch: combinational cells of the data path. Sequential
+# cells, clock gates, macros, the clock generator and every cell on a clock
+# network stay as routed.
+set clock_insts [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] { dict set clock_insts [[$iterm getInst] getName] 1 }
   }
 }
-puts $report "cells added [expr {[llength [$block getInsts]] - $cells_before}] changed or added [llength $changed]"
-puts "ECO: [llength $changed] cells added or resized at $corner"
-
-set changed_names [dict create]
-foreach inst $changed { dict set changed_names [$inst getName] 1 }
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
+proc swappable {inst_name master} {
+  global clock_insts
+  if {[dict exists $clock_insts $inst_name]} { return 0 }
+  if {[string match u_clock_gen/* $inst_name]} { return 0 }
+  if {[regexp {^(DFF|SDF|DLL|DHL|ICG|fakeram|TAP|FILL|DECAP)} $master]} { return 0 }
+  return 1
 }
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
 
-# Nets of the changed cells are routed again
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Data-path cells of a path end, between its startpoint and its endpoint, as
+# {instance master output-pin} lists
+proc path_cells {path_end} {
+  set path [$path_end path]
+  set pins [$path pins]
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  set i [lsearch -exact $pins $start]
+  set e [lsearch -exact $pins $end]
+  if {$i < 0 || $e < 0} { error "ECO: startpoint or endpoint not on its own path ([get_full_name $start], [get_full_name $end])" }
+  # The pins run from the endpoint back to the clock source
+  if {$i > $e} { set data [lrange $pins $e [expr {$i - 1}]] } else { set data [lrange $pins [expr {$i + 1}] $e] }
+  set cells {}
+  foreach pin $data {
+    if {[get_property $pin direction] ne "output"} { continue }
+    if {[get_property $pin is_port]} { continue }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![swappable $name $master]} { continue }
+    lappend cells [list $name $master $pin]
+  }
+  return $cells
+}
+
+set swaps 0
+proc swap_cell {name target why} {
+  global report swaps
+  set cell [get_cells $name]
+  set from [get_property $cell ref_name]
+  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  puts $report "swap $why $name $from -> $target"
+  incr swaps
+}
+
+# Setup at SS: on each failing path, RVT cells go to LVT; where none is left,
+# the LVT cell with the largest delay goes to SLVT.
+proc mend_setup {} {
+  global eco_rounds eco_setup_margin report
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $ends]} { return }
+    set done [dict create]
+    foreach path_end $ends {
+      set rvt {}
+      set lvt {}
+      foreach c [path_cells $path_end] {
+        lassign $c name master pin
+        if {[dict exists $done $name]} { continue }
+        set target [swap_target $master faster]
+        if {$target eq ""} { continue }
+        if {[lindex [flavour_of $master] 1] eq "R"} { lappend rvt [list $name $target] } else { lappend lvt [list $name $target] }
+      }
+      set chosen [expr {[llength $rvt] ? $rvt : [lrange $lvt 0 1]}]
+      foreach p $chosen {
+        lassign $p name target
+        dict set done $name 1
+        swap_cell $name $target setup
+      }
+    }
+    if {![dict size $done]} {
+      foreach path_end $ends {
+        puts $report [format "left setup %s %.2f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+      }
+      return
+    }
+  }
+  puts $report "setup: $eco_rounds rounds used up"
+}
+
+# Hold: on each failing path, the cell with the most setup slack goes one
+# flavour slower, provided that slack is above the guard.
+proc setup_slack_of {name pin} {
+  global corner setup_slack
+  if {$corner eq "WC"} { return [get_property $pin slack_max] }
+  if {[dict exists $setup_slack $name]} { return [dict get $setup_slack $name] }
+  return -1e9
+}
+proc mend_hold {} {
+  global eco_rounds eco_hold_margin eco_setup_guard report
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} { return }
+    set done [dict create]
+    set left {}
+    foreach path_end $ends {
+      set cells [path_cells $path_end]
+      set shared 0
+      foreach c $cells { if {[dict exists $done [lindex $c 0]]} { set shared 1 } }
+      # A path through a cell swapped in this round is judged again in the next
+      if {$shared} { continue }
+      set best {}
+      set best_slack $eco_setup_guard
+      foreach c $cells {
+        lassign $c name master pin
+        set target [swap_target $master slower]
+        if {$target eq ""} { continue }
+        set s [setup_slack_of $name $pin]
+        if {$s > $best_slack} { set best [list $name $target] ; set best_slack $s }
+      }
+      if {[llength $best]} {
+        lassign $best name target
+        dict set done $name 1
+        swap_cell $name $target hold
+      } else {
+        lappend left $path_end
+      }
+    }
+    if {![dict size $done]} {
+      foreach path_end $left {
+        puts $report [format "left hold %s %.2f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+      }
+      return
     }
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_${corner}_congestion.rpt
-if {[llength $changed]} {
-  detailed_route -output_drc $report_dir/eco_${corner}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
-  extract ${corner}_after
-}
-puts -nonewline $report "after  "
-summary $report $corner
-close $report
-report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_${corner}_setup_after.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $report_dir/eco_${corner}_hold_after.rpt
 
-write_db $build_dir/eco_$corner.odb
+if {$pass eq "WC"} {
+  if {[worst_slack -max] < $eco_setup_margin} { mend_setup }
+  mend_hold
+  # SS setup slack of every cell that a hold swap at FF could slow
+  set out [open $build_dir/eco_setup_slack.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![swappable $name $master] || [swap_target $master slower] eq ""} { continue }
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+      set s [get_property $pin slack_max]
+      if {$s ne "" && $s < $worst} { set worst $s }
+    }
+    puts $out "$name $worst"
+  }
+  close $out
+} elseif {$pass eq "BC"} {
+  set setup_slack [dict create]
+  set in [open $build_dir/eco_setup_slack.txt]
+  while {[gets $in line] >= 0} {
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} { error "ECO: unparsed line in eco_setup_slack.txt: $line" }
+    dict set setup_slack {*}$line
+  }
+  close $in
+  mend_hold
+}
+
+summary after
+puts $report "swaps $swaps"
+close $report
+puts "ECO: $swaps swaps in pass $pass"
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_${pass}_setup_after.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/eco_${pass}_hold_after.rpt
+
+if {$pass ne "CHECK"} { write_db $build_dir/eco_$pass.odb }
