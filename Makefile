@@ -156,18 +156,22 @@ $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco
 eco: $(FLOW_BUILD)/eco.odb
 
 # Fill and final database
-$(STAMPS)/finish: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_SETTINGS) FORCE
+$(STAMPS)/finish: $(FLOW_BUILD)/eco.odb flow/finish.tcl scripts/def_path_ends.py $(FLOW_SETTINGS) FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/finish
 	$(OPENROAD_ROUTE) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log > /dev/null
+	python3 scripts/def_path_ends.py $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(FLOW_BUILD)/6_final.router.def \
+	  $(FLOW_BUILD)/orfs/results/asap7/sesia_fcp/base/6_final.def | tee -a $(FLOW_BUILD)/logs/finish.log
 
 .PHONY: finish
 finish: $(FLOW_BUILD)/6_final.odb
 
 # GDS
 # The flow's KLayout merge streams the final DEF with the cell layouts of all
-# three flavours. The fakeram macros have no layout in the kit.
+# three flavours. The fakeram macros have no layout in the kit. The DEF that it
+# reads has the database's overhang at a few path ends that KLayout would cut
+# short (scripts/def_path_ends.py).
 ASAP7_GDS_DIR = $(FLOW_HOME)/platforms/asap7/gds
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 GDS_VARIABLES = ADDITIONAL_GDS="$(ASAP7_GDS_DIR)/asap7sc7p5t_28_SL_220121a.gds $(ASAP7_GDS_DIR)/asap7sc7p5t_28_R_220121a.gds" \

@@ -33,7 +33,7 @@ puts "finish: every supply pin of [llength [$block getInsts]] cells is connected
 check_placement -verbose
 
 write_db $build_dir/6_final.odb
-set results_dir $build_dir/orfs/results/asap7/sesia_fcp/base
-file mkdir $results_dir
-write_def $results_dir/6_final.def
+# The DEF for the GDS merge is written from this one by scripts/def_path_ends.py
+file mkdir $build_dir/orfs/results/asap7/sesia_fcp/base
+write_def $build_dir/6_final.router.def
 write_verilog $build_dir/6_final.v
