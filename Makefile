@@ -147,6 +147,7 @@ $(STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES
 	$(call write_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco
+	ECO_PASS=EXTRACT $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_EXTRACT.log > /dev/null
 	ECO_PASS=WC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_WC.log > /dev/null
 	ECO_PASS=BC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_BC.log > /dev/null
 	ECO_PASS=CHECK $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_CHECK.log > /dev/null

@@ -888,6 +888,21 @@ clock tree, so repair after placement can move a cell only to SLVT. The
 first placement, with all three flavours open to synthesis, met timing with
 63% RVT cells, because ABC chooses freely among cells of equal area.
 
+The flavours of a cell share its footprint and its pin shapes, so the ECO on
+the routed database (``flow/eco.tcl``) mends the last misses by flavour swaps
+alone and no wire changes. One corner is loaded a session, on parasitics
+extracted once from the routed wires. At SS, each path that misses setup by
+less than a 5 ps margin gets its RVT cells swapped to LVT, or, where none is
+left, up to two LVT cells to SLVT; each path that misses hold by less than a
+3 ps margin gets one data-path cell a round swapped one flavour slower. At
+FF, hold is mended the same way, where the cell's SS setup slack, written by
+the SS pass, is above 40 ps (an LVT to RVT swap adds up to about 8 ps to a
+stage). Sequential cells, clock gates, the clock generator and every cell on
+a clock net keep their flavour. A last pass at SS reports the result. A miss
+that no swap can mend is listed in the pass's report, since the stage adds
+no cell: an incremental detailed route of the whole block crashed on this
+database.
+
 
 Verification
 ------------

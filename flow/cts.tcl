@@ -229,6 +229,72 @@ foreach iterm $macro_sinks {
   puts [format "Clock tree: %s gets %s on %s" [plain [$macro getName]] [$buffer getName] [plain [$best getName]]]
 }
 
+# Wide leaves
+# A register leaf whose loads span more than clock_leaf_span (x plus y) is cut
+# in two across its longer side, and the far half gets a buffer of the leaf's
+# master, driven from the same parent net, at that half's middle. In run 10
+# clknet_leaf_91 spread over 57 um in y and gave 73.5 ps of clock-pin slew at
+# TT (limit 60 ps); its registers were also the latest of clk_core. Only the
+# clk_core leaves are cut: on the trial of this stage a cut of two clk_half
+# leaves delayed the whole clk_half tree from 353.2 to 359.4 ps at SS and the
+# shift-mode skew to 82.6 ps, and no divided leaf broke the slew limit.
+set split_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clock_trunk_regs [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf_buffer [$driver getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] < 4} continue
+  set xs [lmap l $loads { lindex $l 0 }]
+  set ys [lmap l $loads { lindex $l 1 }]
+  set x_range [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_range [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$x_range + $y_range <= $clock_leaf_span * $dbu} continue
+  set axis [expr {$x_range >= $y_range ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set low [lrange $loads 0 [expr {$half - 1}]]
+  set high [lrange $loads $half end]
+  lassign [$leaf_buffer getLocation] buffer_x buffer_y
+  proc centroid {group} {
+    set sx 0
+    set sy 0
+    foreach l $group { set sx [expr {$sx + [lindex $l 0]}] ; set sy [expr {$sy + [lindex $l 1]}] }
+    return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  }
+  lassign [centroid $low] low_x low_y
+  lassign [centroid $high] high_x high_y
+  set far [expr {abs($low_x - $buffer_x) + abs($low_y - $buffer_y) > abs($high_x - $buffer_x) + abs($high_y - $buffer_y) ? $low : $high}]
+  lassign [centroid $far] far_x far_y
+  set split_net [odb::dbNet_create $block clknet_split_$split_count]
+  $split_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} { $split_net setNonDefaultRule [$net getNonDefaultRule] }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_split_$split_count]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $split_net
+  foreach l $far {
+    set iterm [lindex $l 2]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $buffer setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s spanned %.1f um; %d of its %d loads moved to %s" [$net getName] \
+    [expr {double($x_range + $y_range) / $dbu}] [llength $far] [llength $loads] [$buffer getName]]
+  incr split_count
+}
+puts "Clock tree: $split_count wide leaves cut in two"
+
 # Clock gate delay
 # The tree builder brought the gated subtrees in about 30 ps ahead of the
 # other clk_core registers (266.9 ps against 320.0 ps latest at SS on the

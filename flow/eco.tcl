@@ -8,10 +8,16 @@
 # nets that no edit had touched), which is why the stage makes no other edits.
 #
 # One corner a session, on parasitics extracted once from the routed wires:
-#   ECO_PASS = WC     reads route.odb, writes eco.spef; setup misses at SS get
-#                     faster cells on their paths, hold misses at SS slower
-#                     ones; the SS setup slack of every cell that a hold swap
-#                     could slow is written for the next pass
+#   ECO_PASS = EXTRACT reads route.odb and writes eco.spef. It writes no
+#                     database, since extract_parasitics drops the router's
+#                     patches from the one it reads (run 10 lost them so, and
+#                     the router's checker then found thousands of min-area
+#                     and spacing markers).
+#   ECO_PASS = WC     reads route.odb and eco.spef; setup misses at SS get
+#                     faster cells on their paths, pins over the slew limit a
+#                     faster driver, hold misses at SS slower cells; the SS
+#                     setup slack of every cell that a hold swap could slow is
+#                     written for the next pass
 #   ECO_PASS = BC     reads eco_WC.odb; hold misses at FF get slower cells,
 #                     only where the cell's SS setup slack leaves room
 #   ECO_PASS = CHECK  reads eco_BC.odb and reports the result at SS
@@ -20,7 +26,14 @@
 
 source flow/settings.tcl
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "WC"}]
-if {$pass ni {WC BC CHECK}} { error "ECO: unknown pass $pass" }
+if {$pass ni {EXTRACT WC BC CHECK}} { error "ECO: unknown pass $pass" }
+if {$pass eq "EXTRACT"} {
+  read_db $build_dir/route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  exit
+}
 set corner [expr {$pass eq "BC" ? "BC" : "WC"}]
 read_one_corner $corner
 read_db $build_dir/[dict get {WC route BC eco_WC CHECK eco_BC} $pass].odb
@@ -40,11 +53,6 @@ set eco_setup_margin 5.0
 set eco_setup_guard 40.0
 set eco_rounds 40
 
-if {$pass eq "WC"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-}
 read_spef $build_dir/eco.spef
 
 set report [open $report_dir/eco_${pass}.rpt w]
@@ -210,8 +218,54 @@ proc mend_hold {} {
   }
 }
 
+# Slew at SS: the driver of each pin over its limit goes one flavour faster.
+# The violators are read from report_check_types; a line that does not parse
+# stops the stage.
+proc mend_slew {} {
+  global eco_rounds report report_dir
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    set file $report_dir/eco_slew_round.rpt
+    report_check_types -max_slew -violators > $file
+    set in [open $file]
+    set pins {}
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\s*$} $line] || [regexp {^(max slew|Pin\s+Limit|-+)} $line]} { continue }
+      if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} $line -> name]} {
+        lappend pins $name
+        continue
+      }
+      close $in
+      error "ECO: unparsed line in report_check_types: $line"
+    }
+    close $in
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} { return }
+    set done [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { continue }
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      foreach driver $drivers {
+        set cell [get_cells -of_objects $driver]
+        set inst_name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[dict exists $done $inst_name] || ![swappable $inst_name $master]} { continue }
+        set target [swap_target $master faster]
+        if {$target eq ""} { continue }
+        dict set done $inst_name 1
+        swap_cell $inst_name $target slew
+      }
+    }
+    if {![dict size $done]} {
+      foreach name $pins { puts $report "left slew $name" }
+      return
+    }
+  }
+}
+
 if {$pass eq "WC"} {
   if {[worst_slack -max] < $eco_setup_margin} { mend_setup }
+  mend_slew
   mend_hold
   # SS setup slack of every cell that a hold swap at FF could slow
   set out [open $build_dir/eco_setup_slack.txt w]

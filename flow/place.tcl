@@ -66,9 +66,40 @@ foreach pattern $clock_generator_cells {
 # (dont_touch above), so they stay on the test_mode port's net with the
 # tree's root buffer.
 source flow/buffer_tree.tcl
+
+# Port buffers
+# A buffer at the port's pin takes all of the port's loads, and is held.
+proc port_buffer {port master name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $out
+}
+
+# test_mode enters on the south edge and reaches the clock muxes beside the
+# clk_core pin on the west edge. Driven from its pin alone, that wire had
+# 0.57 ns of slew at SS in run 10 (limit 0.32 ns), so a strong buffer at the
+# pin takes it; the muxes and the tree's root buffer hang on its output.
+set test_mode_net [port_buffer test_mode $test_mode_port_master test_mode_port_buffer]
 set held_cells [lmap cell [get_cells {u_clock_gen/u_test_mux/* u_clock_gen/u_half_mux/* u_clock_gen/u_qtr_mux/* u_clock_gen/u_match_delay*}] { sta::sta_to_db_inst $cell }]
 foreach port {scan_en test_mode} {
-  set port_net [[$block findBTerm $port] getNet]
+  set port_net [expr {$port eq "test_mode" ? $test_mode_net : [[$block findBTerm $port] getNet]}]
   set loads {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ni $held_cells} { lappend loads $iterm }
@@ -80,7 +111,7 @@ set_dont_touch [get_nets -of_objects [get_pins {u_clock_gen/u_test_mux/u_ao/A1 u
 
 # Repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 100
 
 # Detailed placement
@@ -93,6 +124,29 @@ optimize_mirroring
 # cells.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+
+# Every data input that still meets logic directly gets a port buffer (in
+# run 10 noc_valid and axi_awvalid did, and noc_valid's direct path missed
+# hold in shift mode at SS by 1.9 ps).
+set port_buffers 0
+set port_list [open $build_dir/reports/port_buffers.rpt w]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $port in $clock_ports || $port in {scan_en test_mode}} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { continue }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} { continue }
+  port_buffer $port $port_buffer_master input_port_buffer_$port_buffers
+  puts $port_list "input_port_buffer_$port_buffers $port"
+  incr port_buffers
+}
+close $port_list
+puts "Port buffers: $port_buffers inputs that met logic directly"
+
 detailed_placement
 check_placement -verbose
 

@@ -48,7 +48,7 @@ proc count_cells {pattern} {
 if {$pass eq "setup"} {
   set_dont_use $dont_use_cells
   report_checks -corner WC -path_delay max -group_path_count 20 -format end > $report_dir/repair_setup_before.rpt
-  repair_design
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 } else {
   set_dont_use $hold_dont_use_cells

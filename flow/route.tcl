@@ -30,7 +30,7 @@ global_route -congestion_iterations $global_route_iterations -allow_congestion -
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 report_checks -corner WC -path_delay max -group_path_count 20 -format end > $report_dir/grt_setup_before_repair.rpt
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt

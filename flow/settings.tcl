@@ -68,6 +68,16 @@ set top_routing_layer M7
 set clock_wire_layer M5
 set place_density 0.60
 set setup_repair_margin 10
+# repair_design works to these margins (percent) under the slew and
+# capacitance limits: run 10 left 40 pins at SS between 0.320 and 0.332 ns.
+set repair_slew_margin 10
+set repair_cap_margin 10
+# Port buffers: the clock ports stay as they are; test_mode gets a strong
+# buffer at its pin, and every other input that reaches logic directly after
+# placement repair gets a port buffer.
+set clock_ports {clk_core scan_clk}
+set port_buffer_master BUFx4_ASAP7_75t_L
+set test_mode_port_master BUFx12f_ASAP7_75t_L
 set max_placed_utilization 0.75
 # Buffer trees of scan_en and test_mode
 set buffer_tree_fanout 24
@@ -122,6 +132,8 @@ set clock_buffers BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 45
+# A register leaf wider than this (x plus y, um) is cut in two after the tree
+set clock_leaf_span 45
 
 # Clock generator cells, placed in this order beside the clk_core pin
 set clock_generator_offset 2.0

@@ -280,6 +280,9 @@ foreach clock $clocks {
   set earliest {}
   foreach {instance time} [lrange $ranked 0 5] { lappend earliest [format "%s %.1f" $instance $time] }
   note "  earliest registers: [join $earliest {, }]"
+  set latest_list {}
+  foreach {instance time} [lrange [lreverse $ranked] 0 11] { lappend latest_list [format "%s %.1f" $time $instance] }
+  note "  latest registers: [join $latest_list {, }]"
   if {[dict size $macros]} {
     lassign [extreme $macros min] -> macro_first
     lassign [extreme $macros max] -> macro_last
