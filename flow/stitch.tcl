@@ -46,7 +46,13 @@ set tree_roots [dict create \
   u_clock_gen/u_test_mux/u_ao core \
   u_clock_gen/u_half_mux/u_ao half \
   u_clock_gen/u_qtr_mux/u_ao qtr]
-set tree_order {core half qtr}
+# The trees follow one another in this order along the chains. clk_qtr
+# comes between the other two, so that neither lockup latch hangs on a
+# clk_half leaf: a latch opens on the falling edge, which reached the
+# clk_half leaves 23 ps after their rising edge in shift mode at SS, and the
+# lockup latch on a clk_half leaf was 23 ps later than any register in run
+# 10 (shift-mode skew 89.3 ps against 80).
+set tree_order {core qtr half}
 
 # Scan registers by tree
 set flops [dict create core {} half {} qtr {}]
@@ -151,21 +157,7 @@ if {[is_first_stage [lindex $order end]]} {
 # Connections
 # A lockup latch, open while its clock is low, is put where a chain passes
 # from one tree to another. It is clocked by the tree that launches, so the
-# bit is held for half a cycle against skew between the trees. It hangs on
-# the net ahead of the launching register's leaf buffer, one level up: its
-# opening (falling) edge came 23 ps after the latest rising edge of any
-# register in shift mode at SS on the leaf itself (run 10, shift skew 89.3 ps
-# against 80), and one level up it closes before the launching register's
-# rising edge, so the held bit cannot race through.
-proc lockup_clock_net {leaf_net} {
-  set driver [$leaf_net getFirstOutput]
-  if {$driver eq "NULL"} { error "Stitch: clock net [$leaf_net getName] has no driver" }
-  set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} { return $leaf_net }
-  set parent [[$buffer findITerm A] getNet]
-  if {$parent eq "NULL"} { error "Stitch: leaf buffer [$buffer getName] has no input net" }
-  return $parent
-}
+# bit is held for half a cycle against skew between the trees.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -215,7 +207,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous_tree ne "" && $tree ne $previous_tree} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$chain_lockups"]
       [$latch findITerm D] connect $previous_net
-      [$latch findITerm CLK] connect [lockup_clock_net [input_net $previous_inst CLK]]
+      [$latch findITerm CLK] connect [input_net $previous_inst CLK]
       set previous_net [odb::dbNet_create $block "scan_lockup_net_${chain}_$chain_lockups"]
       [$latch findITerm Q] connect $previous_net
       place_near $latch $previous_inst
