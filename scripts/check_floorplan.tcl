@@ -259,16 +259,52 @@ if {![regexp {top_layer\s*=\s*"(M[0-9])"} $limit_text -> limit_layer]} {
 if {[$block getMaxRoutingLayer] != $top_level} {
   fail "the database allows signal routing up to level [$block getMaxRoutingLayer], not $top_routing_layer"
 }
+# Routed wires: the database's signal routes are written as DEF and each
+# route statement's layer and via names are read back (the Tcl interface has
+# no shape iterator for a wire).
+set routed_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "net [plain_name $net] is routed above $top_routing_layer"
-      break
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr routed_nets }
+}
+if {$routed_nets} {
+  set upper_layers {}
+  set upper_vias {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend upper_layers [$layer getName] }
+  }
+  foreach via [$tech getVias] {
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend upper_vias [$via getName]; break }
     }
+  }
+  set def_file [file join [file dirname $database] check_floorplan_routes.def]
+  write_def $def_file
+  set in [open $def_file]
+  set in_nets 0
+  set net_name ""
+  set above {}
+  set route_lines 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} { set in_nets 0; continue }
+    if {!$in_nets} continue
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net_name $name }
+    if {[regexp {(ROUTED|NEW)\s+(\S+)} $line -> keyword layer]} {
+      incr route_lines
+      if {$layer in $upper_layers} { dict set above $net_name 1 }
+    }
+    foreach word [regexp -all -inline {\S+} $line] {
+      if {$word in $upper_vias} { dict set above $net_name 1 }
+    }
+  }
+  close $in
+  file delete $def_file
+  if {!$route_lines} { fail "the database has $routed_nets routed nets, but its DEF has no route statement" }
+  if {[dict size $above]} {
+    fail "[dict size $above] nets are routed above $top_routing_layer, for example [lindex [dict keys $above] 0]"
+  } else {
+    puts "routes: $route_lines route statements of $routed_nets routed nets read, none above $top_routing_layer"
   }
 }
 
