@@ -81,8 +81,13 @@ proc port_buffer {port master name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set out [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
+    # Held loads (the clock muxes) are opened for the move and held again
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    if {$held} { $inst setDoNotTouch 0 }
     $iterm disconnect
     $iterm connect $out
+    if {$held} { $inst setDoNotTouch 1 }
   }
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $out
