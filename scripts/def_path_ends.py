@@ -10,6 +10,10 @@ reader, which the flow's GDS merge uses, draws the path as one piece with the
 last point's extension, and ends it at the last point. The GDS then lacks the
 last 6 nm of the database's wire.
 
+The four such ends of run 10 came from a database whose patches extraction
+had dropped; on the ECO trial database, which keeps them, the script finds
+none. It stays as a guard. Router patches (RECT) end no path.
+
 This script rewrites, in the DEF that goes to the GDS merge only, the
 extension of such a first or last point to the overhang that the database
 draws there, so that both hold the same metal. Nothing else in the DEF
@@ -136,9 +140,19 @@ def main():
                     raise SystemExit(f"def_path_ends: '*' without a point before it: {tok}")
                 y = prev["y"]
             run.append({"x": int(x), "y": int(y), "ext": None if ext is None else int(ext), "token": i})
-        elif tok in ("TAPER", "MASK", "RECT", "VIRTUAL") or tok.startswith("TAPERRULE"):
-            if tok in ("RECT", "VIRTUAL"):
-                raise SystemExit(f"def_path_ends: {tok} in a route is not handled")
+        elif tok == "RECT":
+            # A patch: a rectangle relative to the last point, which ends no run
+            if i + 1 >= len(tokens) or not re.fullmatch(r"\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)", tokens[i + 1]):
+                raise SystemExit("def_path_ends: RECT without its four numbers")
+            i += 2
+            continue
+        elif tok == "MASK":
+            i += 2
+            continue
+        elif tok == "VIRTUAL":
+            raise SystemExit("def_path_ends: VIRTUAL in a route is not handled")
+        elif tok == "TAPER" or tok.startswith("TAPERRULE"):
+            pass
         elif re.fullmatch(r"VIA\d\d\w*|\w+", tok):
             # A via: the path goes on from its last point on the via's other layer
             m = re.match(r"VIA(\d)(\d)", tok)
