@@ -120,3 +120,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12
      - 3,143 hold buffers
      - r09_routed_new_floorplan.rst
+   * - 10
+     - run 9's routing (912b561), ECO and later stages of eff1d90
+     - whole sign-off, SIGNOFF FAIL
+     - +12.5 (sign-off, SS)
+     - 0
+     - +0.5 ps at FF; -1.9 ps at SS in shift (noc_valid)
+     - 0
+     - 22,541 sign-off router markers (patches lost in the ECO)
+     - 115.56 x 231.12, 58.9% final
+     - 56,856 placed
+     - r10_first_whole_signoff.rst
