@@ -108,3 +108,16 @@ Causes and the fixes that went into the next run
   check now reads the routed layers from the database's DEF (154,931 route statements on run
   10's final database, none above M7) and fails with the top layer taken one lower (527
   nets).
+
+Trial of the ECO and finish fixes on the same routing
+-----------------------------------------------------
+
+Run 9's routed database through the ECO of commit 72cc9ff (extraction in its own pass) and the
+finish stage of 8eb8f78, then ``signoff run signoff/sesia_fcp.toml --only routing,grid`` in a
+scratch clone with its own ``--out``::
+
+    PASS  grid         7 of 7 items passed, 210 s
+    FAIL  routing      5 of 6 items passed, 319 s
+            fail pending/*: nothing fails under the pending row sesia_fcp:routing: remove the row
+
+So the router markers came from the lost patches alone, and the supply pins are connected.
