@@ -520,6 +520,14 @@ Their clock pins then reached a slew of 344 ps at TT, and ``clk_core`` an
 insertion of 469 ps. The clock nets now keep their rules, and the clock gates
 stand in the middle of their registers.
 
+The tree builder's clusters may still spread far: in run 10 one ``clk_core``
+leaf drove 30 registers over 72.5 um (x plus y) and three of its clock pins
+reached 73.5 ps of slew at TT. After the build, each ``clk_core`` register
+leaf wider than 45 um is cut in two across its longer side, and the far half
+gets a ``BUFx12f`` of its own from the same parent net. The divided trees'
+leaves are not cut, since two more loads on the ``clk_half`` branch delayed
+that whole tree by 6 ps on the trial, and none of them broke the slew limit.
+
 Modes
 ~~~~~
 
@@ -844,8 +852,13 @@ thus starts and ends near the scan pins on the south edge, and nearly every
 shift path runs between two registers of one leaf, with no skew between
 them. In run 7 the chains were stitched by location before the tree, and
 hold repair then added 11,742 buffers, most of them on shift paths. The trees
-follow one another in this order (``clk_core``, ``clk_half``, ``clk_qtr``),
-and the whole order is cut into 16 equal pieces.
+follow one another in this order (``clk_core``, ``clk_qtr``, ``clk_half``),
+and the whole order is cut into 16 equal pieces. ``clk_qtr`` stands between
+the other two so that no lockup latch hangs on a ``clk_half`` leaf: a latch
+opens on the falling edge, which in shift mode at SS reached the ``clk_half``
+leaves about 23 ps after their rising edge, and in run 10 (order ``clk_core``,
+``clk_half``, ``clk_qtr``) the latch there was the latest clock pin of the
+block and made the shift-mode skew 89.3 ps against 80.
 
 Two rules apply at the cuts and joins:
 
