@@ -797,6 +797,15 @@ lies beside or over a macro, so every pin reaches open rows.
 
 Pin order is given in the integration notes, section Pins.
 
+Every data input that still drives logic directly after placement repair
+gets a held ``BUFx4`` at its pin (623 inputs on run 9's placement), so that
+the port sees one load and the input paths do not depend on the length of
+the wire inside. ``test_mode`` gets a ``BUFx12f`` at its pin: its loads, the
+three clock muxes, sit beside the ``clk_core`` pin on the west edge, and the
+wire from the south edge had 0.57 ns of slew at SS in run 10. The clock ports
+(``clk_core``, ``scan_clk``) and ``scan_en``, which has a buffer tree of its
+own, get none.
+
 
 Power
 -----
