@@ -35,6 +35,17 @@ set tag [string map {" " _} $pass]
 unset_case_analysis [get_ports scan_en]
 set_dont_touch [get_cells {u_clock_gen/u_test_mux/* u_clock_gen/u_half_mux/* u_clock_gen/u_qtr_mux/* u_clock_gen/u_match_delay*}]
 [[[ord::get_db_block] findBTerm test_mode] getNet] setDoNotTouch 1
+# The wire from each input pin to its held port buffer is held too: hold
+# repair otherwise tries to buffer it, finds no load that it may move and
+# stops (RSZ-3009 on time_count[13]). The flag stays in the database.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match *port_buffer* [[[lindex $loads 0] getInst] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 
 proc count_cells {pattern} {
