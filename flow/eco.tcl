@@ -85,8 +85,8 @@ proc swap_target {master direction} {
 }
 
 # Cells that a swap may touch: combinational cells of the data path. Sequential
-# cells, clock gates, macros, the clock generator and every cell on a clock
-# network stay as routed.
+# cells, clock gates, macros, the clock generator, held cells and every cell on
+# a clock network stay as routed.
 set clock_insts [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -97,6 +97,9 @@ proc swappable {inst_name master} {
   global clock_insts
   if {[dict exists $clock_insts $inst_name]} { return 0 }
   if {[string match u_clock_gen/* $inst_name]} { return 0 }
+  # Held cells (port buffers, the buffer trees) keep their master
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} { return 0 }
   if {[regexp {^(DFF|SDF|DLL|DHL|ICG|fakeram|TAP|FILL|DECAP)} $master]} { return 0 }
   return 1
 }
