@@ -406,31 +406,33 @@ Liberty views and the figures above, so power and drop are estimates.
 
    * - Figure
      - Run 7
-     - Final run
+     - Run 11 (release 1.0)
    * - total power (mW)
      - 51.4
-     - not yet signed off
+     - 49.9
    * - of which the eight macros (mW)
      - 35.6
-     - not yet signed off
+     - 35.4
    * - of which leakage (mW)
      - 1.2
-     - not yet signed off
+     - 1.1
    * - static drop on VDD, of 630 mV at SS
      - 2.87% (20.1 mV)
-     - not yet signed off
+     - 1.04% (7.3 mV)
    * - static drop on VSS, of 630 mV at SS
      - 6.10% (42.7 mV)
-     - not yet signed off
+     - 1.27% (8.9 mV)
    * - the block's share of the chip's drop budget per rail
      - 6.10% (VSS sets it)
-     - not yet signed off
+     - 1.27% (VSS sets it)
 
 Run 7 fed each rail over three M7 straps 38.4 um apart, and its VSS drop
-(worst at the calendar macro ``u_calendar/u_calendar_a``) is over the limit
-and over any share that a chip could give. Run 8 has the denser straps
-above for that reason, and its drop has not been measured yet. The chip
-grid must be planned with the final run's figure, not with run 7's.
+(worst at the calendar macro ``u_calendar/u_calendar_a``) was over the limit
+and over any share that a chip could give. With the straps 10.8 um apart,
+run 11's worst drop is 1.27% on VSS (8.9 mV, at ``clkbuf_leaf_80`` near
+(41.5, 203.0) um) and 1.04% on VDD, so with a chip budget of 5% per rail the
+chip grid down to the block's M7 pins may drop up to 3.7%. Power and drop
+were measured by sign-off on run 11 (``runs/r11_release_run.rst``).
 
 
 Scan
@@ -680,7 +682,15 @@ The views have these limits.
 * The SDCs need ``/opt/signoff/sdc.tcl``, and read in plain OpenSTA that
   helper also counts the macros' clock pins into the mean arrival. The
   worst slacks above are between registers and do not depend on it.
-* Run 7 does not sign off. Setup misses by 178.5 ps at SS, hold by 72.0 ps
-  at FF on 22 scan inputs in ``u_regs``, the clock pins of the gated
-  configuration subtrees see 344 ps of slew at TT, ``test_mode`` reaches the
-  clock gates' SE pins with 1.2 ns of slew at SS, and VSS drops 6.1%.
+* Run 11 (release 1.0) does not sign off. Hold misses by 2.2 ps at FF on
+  four clk_half to clk_core endpoints in ``u_ingress`` and by 12.2 ps at SS
+  in shift mode from ``axi_bready``; three clock pins of one clk_core leaf
+  see 64.0 ps of slew at TT (limit 60); 57 loads of one buffered net and the
+  input of the test_mode tree see up to 0.364 ns of slew at SS (limit
+  0.32). The top must not rely on the block's hold margin at FF.
+* In run 11's views, the Liberty setup arcs of the egress outputs
+  (``mac_flit``) are up to 15.9 ps longer than the netlist's own timing at
+  FF (11.1 ps at SS), above the 10 ps that the views check allows. The model
+  is pessimistic there.
+* The remarks above on ``axi_rdata`` buffering and the 60 ps figure were
+  measured on run 7's views, and were not measured again on run 11's.

@@ -131,3 +131,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 58.9% final
      - 56,856 placed
      - r10_first_whole_signoff.rst
+   * - 11
+     - clean clone, flow of 7b9af7f (release 1.0)
+     - whole sign-off, SIGNOFF FAIL (slack, clocks, electrical)
+     - +9.9 (sign-off, SS)
+     - 0
+     - -2.2 ps at FF (4 endpoints); -12.2 ps at SS in shift (5)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 59.0% final
+     - 57,138 placed, 2,780 hold buffers
+     - r11_release_run.rst
