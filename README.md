@@ -94,7 +94,7 @@ platform as installed there, Verilator 5, Icarus Verilog, and for the models the
 | `make bench`, `make verify` | `signoff run --only lock,design,bench` and the same with coverage and mutants |
 | `make place`, `make cts`, `make route`, `make gds` | the flow to each stage; each stage restarts when its inputs' content changes |
 | `make check-clock-skew`, `make check-scan-shift`, `make check-vt-share` | the project's own checks on the final database and netlist, each with a `-negative` target that must fail |
-| `make views` | LEF, Liberty at SS and FF, netlist, SPEF, GDS and both SDCs in `build/flow/views` |
+| `make views`, `make views-check` | the routed database, LEF, Liberty at SS, TT and FF in both modes, netlists, SPEF, GDS, both SDCs and the pin order in `build/flow/views` with a manifest; read back by OpenROAD and OpenSTA against sign-off's figures |
 | `make signoff` | the flow to GDS, the whole sign-off, and every own check (`make own-checks`) |
 | `make model` | both Murphi models (outside CI, about 5 minutes) |
 
