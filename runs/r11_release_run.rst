@@ -105,7 +105,9 @@ Clock insertion and skew on the final database with sign-off's SPEFs
     scan_clk       8773      8         203.7       161.0     42.7          -         80   (FF shift)
 
 Floorplan (placed and final, 154,931 route statements none above M7) and its negative case,
-SLVT share and its negative case, and clock skew's negative case passed.
+SLVT share (SLVT 1.29% of 57,138 cells, RVT 4.90%) and its negative case, clock skew's
+negative case, scan shift on the stitched and the final netlist with both negative cases, and
+the four-state reset check with its negative case: ``13 passed, 0 failed``.
 
 Hand-off views (``make views VIEWS_RUN="run 11"``, ``make views-check``)
 -----------------------------------------------------------------------
