@@ -118,15 +118,17 @@ $(FLOW_BUILD)/stitch.odb: $(STAMPS)/stitch
 stitch: $(FLOW_BUILD)/stitch.odb
 
 # Repair on propagated clocks: setup at both corners, then hold at each
-# corner alone
-$(STAMPS)/repair: $(FLOW_BUILD)/stitch.odb flow/repair.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+# corner alone, in func and then in shift mode
+$(STAMPS)/repair: $(FLOW_BUILD)/stitch.odb flow/repair.tcl $(FLOW_SETTINGS) $(SDC_FILES) constraints/sesia_fcp_shift.sdc FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/repair.odb: $(STAMPS)/repair
 	REPAIR_PASS=setup $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_setup.log > /dev/null
 	REPAIR_PASS="hold BC" $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_hold_BC.log > /dev/null
 	REPAIR_PASS="hold WC" $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_hold_WC.log > /dev/null
-	cp $(FLOW_BUILD)/repair_hold_WC.odb $@
+	REPAIR_PASS="hold WC shift" $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_hold_WC_shift.log > /dev/null
+	REPAIR_PASS="hold BC shift" $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_BUILD)/logs/repair_hold_BC_shift.log > /dev/null
+	cp $(FLOW_BUILD)/repair_hold_BC_shift.odb $@
 
 .PHONY: repair
 repair: $(FLOW_BUILD)/repair.odb

@@ -524,7 +524,10 @@ The tree builder's clusters may still spread far: in run 10 one ``clk_core``
 leaf drove 30 registers over 72.5 um (x plus y) and three of its clock pins
 reached 73.5 ps of slew at TT. After the build, each ``clk_core`` register
 leaf wider than 45 um is cut in two across its longer side, and the far half
-gets a ``BUFx12f`` of its own from the same parent net. The divided trees'
+gets a ``BUFx12f`` of its own from the same parent net. Both halves are then
+judged again, until no leaf spans more than 45 um: in run 11, which cut each
+leaf once, the near half of one cut leaf still reached 64.0 ps at TT on three
+clock pins. The divided trees'
 leaves are not cut, since two more loads on the ``clk_half`` branch delayed
 that whole tree by 6 ps on the trial, and none of them broke the slew limit.
 
@@ -802,7 +805,11 @@ gets a held ``BUFx4`` at its pin (623 inputs on run 9's placement), so that
 the port sees one load and the input paths do not depend on the length of
 the wire inside. ``test_mode`` gets a ``BUFx12f`` at its pin: its loads, the
 three clock muxes, sit beside the ``clk_core`` pin on the west edge, and the
-wire from the south edge had 0.57 ns of slew at SS in run 10. The clock ports
+wire from the south edge had 0.57 ns of slew at SS in run 10. Behind that
+buffer the wire still had 0.356 ns at TT at the root buffer of the
+``test_mode`` tree in run 11, so the muxes and the tree's root are each
+reached through a chain of held ``BUFx12f`` repeaters, one every 40 um along
+the wire's path (up the west channel first, then across). The clock ports
 (``clk_core``, ``scan_clk``) and ``scan_en``, which has a buffer tree of its
 own, get none.
 
@@ -896,6 +903,30 @@ flag in the report. It must fail when the last registers of two chains take
 each other's scan input (``make check-scan-shift-negative-swap``) and when
 one chain's inversion flag is flipped in the report
 (``make check-scan-shift-negative-flag``).
+
+
+Timing repair
+-------------
+
+Repair works to the SDC's limits with margins of the flow's own
+(``flow/settings.tcl``): 15% under the slew limit and 10% under the
+capacitance limit, a fanout limit of 32, 10 ps of setup and 15 ps of hold.
+Sign-off reads only Liberty's limits; the fanout limit is the flow's, because
+in run 11 one ``BUFx6f`` that setup repair had left with 102 loads reached
+0.364 ns of slew at SS once routed, which no flavour swap could mend. Slew,
+capacitance and fanout are repaired once more on the global routes after the
+setup repair there, since setup repair can take buffers out.
+
+Hold is repaired after the clock trees and chains, one corner a session, first
+in ``func`` mode with ``scan_en`` free, at FF and then SS, and then with the
+shift SDC at SS and then FF. Paths between two clocks get 15 ps of hold margin
+more than paths within one: the divided trees and the ``clk_core`` tree move
+against each other between the placement estimate and the routed database,
+and in run 11 four ``clk_half`` to ``clk_core`` paths that repair had left at
+their margin missed hold at FF by 2.2 ps. The shift passes see the port
+budgets as shift mode sets them, from the mean arrival of ``scan_clk`` at all
+registers; in run 11, without them, five paths from ``axi_bready`` missed
+shift-mode hold at SS by 12.2 ps.
 
 
 Threshold voltages

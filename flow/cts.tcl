@@ -240,12 +240,20 @@ foreach iterm $macro_sinks {
 # shift-mode skew to 82.6 ps, and no divided leaf broke the slew limit.
 set split_count 0
 set dbu [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_clock_trunk_regs [$net getName]]} continue
+proc centroid {group} {
+  set sx 0
+  set sy 0
+  foreach l $group { set sx [expr {$sx + [lindex $l 0]}] ; set sy [expr {$sy + [lindex $l 1]}] }
+  return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+}
+# Cuts one leaf net in two if it spans too far and returns the far half's new
+# net, or an empty string.
+proc split_leaf {net} {
+  global block dbu clock_leaf_span split_count
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL"} { return "" }
   set leaf_buffer [$driver getInst]
-  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} { return "" }
   set parent [[$leaf_buffer findITerm A] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -254,24 +262,18 @@ foreach net [$block getNets] {
       lappend loads [list $x $y $iterm]
     }
   }
-  if {[llength $loads] < 4} continue
+  if {[llength $loads] < 4} { return "" }
   set xs [lmap l $loads { lindex $l 0 }]
   set ys [lmap l $loads { lindex $l 1 }]
   set x_range [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_range [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$x_range + $y_range <= $clock_leaf_span * $dbu} continue
+  if {$x_range + $y_range <= $clock_leaf_span * $dbu} { return "" }
   set axis [expr {$x_range >= $y_range ? 0 : 1}]
   set loads [lsort -integer -index $axis $loads]
   set half [expr {[llength $loads] / 2}]
   set low [lrange $loads 0 [expr {$half - 1}]]
   set high [lrange $loads $half end]
   lassign [$leaf_buffer getLocation] buffer_x buffer_y
-  proc centroid {group} {
-    set sx 0
-    set sy 0
-    foreach l $group { set sx [expr {$sx + [lindex $l 0]}] ; set sy [expr {$sy + [lindex $l 1]}] }
-    return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-  }
   lassign [centroid $low] low_x low_y
   lassign [centroid $high] high_x high_y
   set far [expr {abs($low_x - $buffer_x) + abs($low_y - $buffer_y) > abs($high_x - $buffer_x) + abs($high_y - $buffer_y) ? $low : $high}]
@@ -292,8 +294,21 @@ foreach net [$block getNets] {
   puts [format "Clock tree: %s spanned %.1f um; %d of its %d loads moved to %s" [$net getName] \
     [expr {double($x_range + $y_range) / $dbu}] [llength $far] [llength $loads] [$buffer getName]]
   incr split_count
+  return $split_net
 }
-puts "Clock tree: $split_count wide leaves cut in two"
+# Both halves are judged again, so that no leaf is left wider than the span:
+# in run 11 the near half of a cut leaf still gave 64.0 ps at TT on three pins.
+set queue {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_clock_trunk_regs [$net getName]]} { lappend queue $net }
+}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set split_net [split_leaf $net]
+  if {$split_net ne ""} { lappend queue $net $split_net }
+}
+puts "Clock tree: $split_count cuts of wide leaves"
 
 # Clock gate delay
 # The tree builder brought the gated subtrees in about 30 ps ahead of the

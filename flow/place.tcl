@@ -4,6 +4,8 @@ source flow/settings.tcl
 read_corner_libraries
 read_db $build_dir/scan.odb
 read_sdc $sdc_func
+# The flow's own fanout limit for repair (flow/settings.tcl)
+set_max_fanout $repair_max_fanout [current_design]
 
 # Parasitics estimate
 # Clock nets will be routed on M5, which has about a third of the platform's
@@ -111,6 +113,75 @@ foreach port {scan_en test_mode} {
   }
   build_buffer_tree $port_net $loads ${port}_tree
 }
+
+# Repeaters on the test_mode wire
+# From the pin on the south edge the port buffer's wire runs to the clock muxes
+# beside the clk_core pin and to the tree's root buffer. In run 11 it gave
+# 0.356 ns of slew at TT at test_mode_tree_top/A (limit 0.32), and repair
+# leaves the held net alone. Each of the two groups of loads (the muxes, the
+# tree's root) is therefore reached through a chain of held repeaters, one
+# every test_mode_repeater_step um of Manhattan distance.
+set test_mode_repeater_step 40
+proc repeat_to {net iterms prefix} {
+  global test_mode_repeater_step test_mode_port_master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[[$net getFirstOutput] getInst] getLocation] from_x from_y
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set to_x [expr {$sx / [llength $iterms]}]
+  set to_y [expr {$sy / [llength $iterms]}]
+  set distance [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+  # The held nets are opened for the edit and held again with the new ones.
+  set held_nets [list $net]
+  $net setDoNotTouch 0
+  set count [expr {int(ceil($distance / $test_mode_repeater_step)) - 1}]
+  set current $net
+  for {set k 1} {$k <= $count} {incr k} {
+    # Along the wire's path, up or down the edge's channel first, then across
+    set along [expr {double($k) / ($count + 1) * (abs($to_x - $from_x) + abs($to_y - $from_y))}]
+    if {$along <= abs($to_y - $from_y)} {
+      set x $from_x
+      set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+    } else {
+      set rest [expr {$along - abs($to_y - $from_y)}]
+      set x [expr {$from_x + ($to_x > $from_x ? $rest : -$rest)}]
+      set y $to_y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $test_mode_port_master] ${prefix}_$k]
+    set out [odb::dbNet_create $block ${prefix}_${k}_net]
+    [$buffer findITerm A] connect $current
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend held_nets $out
+    set current $out
+  }
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    if {$held} { $inst setDoNotTouch 0 }
+    $iterm disconnect
+    $iterm connect $current
+    if {$held} { $inst setDoNotTouch 1 }
+  }
+  foreach held_net $held_nets { $held_net setDoNotTouch 1 }
+  puts [format "test_mode: %d repeaters over %.1f um to %d loads (%s)" $count $distance [llength $iterms] $prefix]
+}
+set mux_pins {}
+set tree_pins {}
+foreach iterm [$test_mode_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[$iterm getInst] in $held_cells} { lappend mux_pins $iterm } else { lappend tree_pins $iterm }
+}
+repeat_to $test_mode_net $mux_pins test_mode_mux_repeater
+repeat_to $test_mode_net $tree_pins test_mode_tree_repeater
 
 set_dont_touch [get_nets -of_objects [get_pins {u_clock_gen/u_test_mux/u_ao/A1 u_clock_gen/u_test_mux/u_ao/B1 u_clock_gen/u_half_mux/u_ao/A1 u_clock_gen/u_half_mux/u_ao/B1 u_clock_gen/u_qtr_mux/u_ao/A1 u_clock_gen/u_qtr_mux/u_ao/B1}]]
 

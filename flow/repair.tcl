@@ -1,6 +1,10 @@
 # Timing repair on propagated clocks after the clock trees and scan chains
 # REPAIR_PASS = setup: both corners, slew, capacitance, fanout and setup.
-# REPAIR_PASS = hold WC or hold BC: hold at one corner alone.
+# REPAIR_PASS = hold WC or hold BC: hold at one corner alone, func mode.
+# REPAIR_PASS = hold WC shift or hold BC shift: hold at one corner alone with
+# the shift-mode SDC, whose port budgets count from scan_clk's mean arrival at
+# all registers: in run 11, five axi_bready paths that the func passes had
+# left at their margin missed shift-mode hold at SS by 12.2 ps.
 
 source flow/settings.tcl
 set pass [expr {[info exists ::env(REPAIR_PASS)] ? $::env(REPAIR_PASS) : "setup"}]
@@ -10,16 +14,20 @@ switch -glob $pass {
     read_db $build_dir/stitch.odb
     set corners {WC BC}
   }
-  "hold *" {
+  "hold BC" - "hold WC" - "hold WC shift" - "hold BC shift" {
     set corner [lindex $pass 1]
     read_one_corner $corner
-    read_db $build_dir/repair_[expr {$corner eq "BC" ? "setup" : "hold_BC"}].odb
+    set previous [dict get {"hold BC" setup "hold WC" hold_BC "hold WC shift" hold_WC "hold BC shift" hold_WC_shift} $pass]
+    read_db $build_dir/repair_$previous.odb
     set corners [list $corner]
   }
   default { error "Repair: unknown pass $pass" }
 }
+set mode [expr {[lindex $pass 2] eq "shift" ? "shift" : "func"}]
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc [expr {$mode eq "shift" ? "constraints/sesia_fcp_shift.sdc" : $sdc_func}]
+# The flow's own fanout limit for repair (flow/settings.tcl)
+set_max_fanout $repair_max_fanout [current_design]
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -32,7 +40,7 @@ set tag [string map {" " _} $pass]
 # it free the divided clocks also reach their registers through the test path
 # of their muxes, and their latencies no longer make sense. Its buffer tree
 # is built at placement, with ideal clocks.
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
 set_dont_touch [get_cells {u_clock_gen/u_test_mux/* u_clock_gen/u_half_mux/* u_clock_gen/u_qtr_mux/* u_clock_gen/u_match_delay*}]
 [[[ord::get_db_block] findBTerm test_mode] getNet] setDoNotTouch 1
 # The wire from each input pin to its held port buffer is held too: hold
@@ -63,6 +71,13 @@ if {$pass eq "setup"} {
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 } else {
   set_dont_use $hold_dont_use_cells
+  if {$mode eq "func"} {
+    # Crossings get the SDC's 10 ps of hold uncertainty plus crossing_hold_margin.
+    set crossing_uncertainty [expr {10 + $crossing_hold_margin}]
+    foreach {from to} {clk_core clk_half clk_half clk_core clk_core clk_qtr clk_qtr clk_core clk_half clk_qtr clk_qtr clk_half} {
+      set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
   set before [count_cells hold*]
   report_checks -path_delay min -group_path_count 20 -format end > $report_dir/repair_${tag}_before.rpt
   repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 20

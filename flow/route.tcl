@@ -5,6 +5,8 @@ read_corner_libraries
 read_db $build_dir/repair.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+# The flow's own fanout limit for repair (flow/settings.tcl)
+set_max_fanout $repair_max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
@@ -39,6 +41,13 @@ repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
+# Setup repair can take buffers out, so slew, capacitance and fanout are
+# repaired once more on the final global routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_final.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -69,9 +69,15 @@ set clock_wire_layer M5
 set place_density 0.60
 set setup_repair_margin 10
 # repair_design works to these margins (percent) under the slew and
-# capacitance limits: run 10 left 40 pins at SS between 0.320 and 0.332 ns.
-set repair_slew_margin 10
+# capacitance limits: run 10 left 40 pins at SS between 0.320 and 0.332 ns
+# at 0, and run 11 at 10 left one net at 0.364 ns after detailed routing.
+set repair_slew_margin 15
 set repair_cap_margin 10
+# Fanout limit of the flow's repair (not of sign-off, which reads Liberty's):
+# in run 11 one BUFx6f drove 102 pins, and its routed wire gave 0.364 ns of
+# slew at SS (limit 0.32), which no flavour swap could mend. The synthesized
+# netlist has no signal net above 24 loads but the clocks and test_mode.
+set repair_max_fanout 32
 # Port buffers: the clock ports stay as they are; test_mode gets a strong
 # buffer at its pin, and every other input that reaches logic directly after
 # placement repair gets a port buffer.
@@ -148,6 +154,11 @@ set divider_logic_master BUFx4_ASAP7_75t_L
 set divider_inverter_master INVx4_ASAP7_75t_L
 set clock_gate_master ICGx4_ASAP7_75t_L
 set hold_repair_margin 15
+# Paths between two clocks get this much more hold margin (ps) in repair: the
+# divided trees and the clk_core tree move against each other from the
+# placement estimate to the routed database, and in run 11 four clk_half to
+# clk_core paths that repair had left at 15 ps missed hold at FF by 2.2 ps.
+set crossing_hold_margin 15
 # Hold buffers may be RVT, which gives more delay for each buffer.
 set hold_dont_use_cells {*x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
