@@ -145,15 +145,17 @@ route: $(FLOW_BUILD)/route.odb
 
 # ECO on the routed database: the last setup and hold misses at each corner,
 # mended by flavour swaps that keep every wire (flow/eco.tcl)
-$(STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+$(STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) constraints/sesia_fcp_shift.sdc FORCE
 	$(call write_stamp)
 
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco
 	ECO_PASS=EXTRACT $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_EXTRACT.log > /dev/null
 	ECO_PASS=WC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_WC.log > /dev/null
 	ECO_PASS=BC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_BC.log > /dev/null
+	ECO_PASS=SHIFT_WC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_SHIFT_WC.log > /dev/null
+	ECO_PASS=SHIFT_BC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_SHIFT_BC.log > /dev/null
 	ECO_PASS=CHECK $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_CHECK.log > /dev/null
-	cp $(FLOW_BUILD)/eco_BC.odb $@
+	cp $(FLOW_BUILD)/eco_SHIFT_BC.odb $@
 
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb

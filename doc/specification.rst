@@ -950,7 +950,9 @@ left, up to two LVT cells to SLVT; each path that misses hold by less than a
 3 ps margin gets one data-path cell a round swapped one flavour slower. At
 FF, hold is mended the same way, where the cell's SS setup slack, written by
 the SS pass, is above 40 ps (an LVT to RVT swap adds up to about 8 ps to a
-stage). Sequential cells, clock gates, the clock generator and every cell on
+stage). Two more passes then mend hold in shift mode, with the shift SDC, at
+SS and at FF, under the same guard on each cell's func SS setup slack.
+Sequential cells, clock gates, the clock generator and every cell on
 a clock net keep their flavour. A last pass at SS reports the result. A miss
 that no swap can mend is listed in the pass's report, since the stage adds
 no cell: an incremental detailed route of the whole block crashed on this

@@ -20,13 +20,18 @@
 #                     written for the next pass
 #   ECO_PASS = BC     reads eco_WC.odb; hold misses at FF get slower cells,
 #                     only where the cell's SS setup slack leaves room
-#   ECO_PASS = CHECK  reads eco_BC.odb and reports the result at SS
+#   ECO_PASS = SHIFT_WC, SHIFT_BC
+#                     read eco_BC.odb and eco_SHIFT_WC.odb; hold misses in
+#                     shift mode (the shift SDC) at SS and then FF get slower
+#                     cells, only where the cell's func SS setup slack, written
+#                     by the WC pass, leaves room
+#   ECO_PASS = CHECK  reads eco_SHIFT_BC.odb and reports the result at SS
 # Each pass writes eco_<pass>.rpt with the figures before and after and each
 # swap; a miss that no swap can mend is listed there as left.
 
 source flow/settings.tcl
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "WC"}]
-if {$pass ni {EXTRACT WC BC CHECK}} { error "ECO: unknown pass $pass" }
+if {$pass ni {EXTRACT WC BC SHIFT_WC SHIFT_BC CHECK}} { error "ECO: unknown pass $pass" }
 if {$pass eq "EXTRACT"} {
   read_db $build_dir/route.odb
   define_process_corner -ext_model_index 0 X
@@ -34,13 +39,17 @@ if {$pass eq "EXTRACT"} {
   write_spef $build_dir/eco.spef
   exit
 }
-set corner [expr {$pass eq "BC" ? "BC" : "WC"}]
+set corner [expr {$pass in {BC SHIFT_BC} ? "BC" : "WC"}]
 read_one_corner $corner
-read_db $build_dir/[dict get {WC route BC eco_WC CHECK eco_BC} $pass].odb
+read_db $build_dir/[dict get {WC route BC eco_WC SHIFT_WC eco_BC SHIFT_BC eco_SHIFT_WC CHECK eco_SHIFT_BC} $pass].odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
-# Shift paths are timed with the rest: scan_en is left free, test_mode cased.
-unset_case_analysis [get_ports scan_en]
+if {[string match SHIFT_* $pass]} {
+  read_sdc constraints/sesia_fcp_shift.sdc
+} else {
+  read_sdc $sdc_func
+  # Shift paths are timed with the rest: scan_en is left free, test_mode cased.
+  unset_case_analysis [get_ports scan_en]
+}
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 
@@ -177,8 +186,8 @@ proc mend_setup {} {
 # Hold: on each failing path, the cell with the most setup slack goes one
 # flavour slower, provided that slack is above the guard.
 proc setup_slack_of {name pin} {
-  global corner setup_slack
-  if {$corner eq "WC"} { return [get_property $pin slack_max] }
+  global pass setup_slack
+  if {$pass eq "WC"} { return [get_property $pin slack_max] }
   if {[dict exists $setup_slack $name]} { return [dict get $setup_slack $name] }
   return -1e9
 }
@@ -284,7 +293,7 @@ if {$pass eq "WC"} {
     puts $out "$name $worst"
   }
   close $out
-} elseif {$pass eq "BC"} {
+} elseif {$pass in {BC SHIFT_WC SHIFT_BC}} {
   set setup_slack [dict create]
   set in [open $build_dir/eco_setup_slack.txt]
   while {[gets $in line] >= 0} {
