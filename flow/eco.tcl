@@ -110,6 +110,13 @@ proc swappable {inst_name master} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL" || [$inst isDoNotTouch]} { return 0 }
   if {[regexp {^(DFF|SDF|DLL|DHL|ICG|fakeram|TAP|FILL|DECAP)} $master]} { return 0 }
+  # Cells on a port's net keep their master: in run 12 the swap of
+  # scan_in_buffer_4 (BUFx2, LVT to RVT), whose input is the scan_in[4] port,
+  # stopped OpenSTA on an assertion in its timing graph.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} { return 0 }
+  }
   return 1
 }
 
@@ -143,8 +150,10 @@ proc swap_cell {name target why} {
   global report swaps
   set cell [get_cells $name]
   set from [get_property $cell ref_name]
-  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  # Written before the swap, so that the report shows a swap that stops the run
   puts $report "swap $why $name $from -> $target"
+  flush $report
+  replace_cell $cell [lindex [get_lib_cells */$target] 0]
   incr swaps
 }
 
