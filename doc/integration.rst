@@ -688,6 +688,12 @@ The views have these limits.
   see 64.0 ps of slew at TT (limit 60); 57 loads of one buffered net and the
   input of the test_mode tree see up to 0.364 ns of slew at SS (limit
   0.32). The top must not rely on the block's hold margin at FF.
+* Run 12, after release 1.0 and not released, mends those four misses but
+  misses hold on the ``scan_in`` ports' paths to the first register of their
+  chains, by up to 13.6 ps at SS and 6.7 ps at FF in both modes, and slew at
+  SS on the drivers of ``mac_flit[10]``, ``[11]``, ``[21]`` and ``[29]``
+  (up to 0.345 ns). A top that drives ``scan_in`` from registers near the
+  pins needs hold margin there (``runs/r12_closure_run.rst``).
 * In run 11's views, the Liberty setup arcs of the egress outputs
   (``mac_flit``) are up to 15.9 ps longer than the netlist's own timing at
   FF (11.1 ps at SS), above the 10 ps that the views check allows. The model

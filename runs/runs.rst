@@ -142,3 +142,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 59.0% final
      - 57,138 placed, 2,780 hold buffers
      - r11_release_run.rst
+   * - 12
+     - flow of 7b93f4f (crossing and shift hold passes, fanout limit, test_mode repeaters, leaves cut until narrow)
+     - whole sign-off, SIGNOFF FAIL (clocks: stale pending row only; open: slack, electrical)
+     - +5.4 (sign-off, SS)
+     - 0
+     - -13.6 ps at SS, -6.7 at FF (func); -12.2 at SS (shift); 2 or 3 scan_in paths
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 59.3% final
+     - 58,089 placed, 3,399 hold buffers
+     - r12_closure_run.rst
