@@ -110,12 +110,16 @@ proc swappable {inst_name master} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL" || [$inst isDoNotTouch]} { return 0 }
   if {[regexp {^(DFF|SDF|DLL|DHL|ICG|fakeram|TAP|FILL|DECAP)} $master]} { return 0 }
-  # Cells on a port's net keep their master: in run 12 the swap of
-  # scan_in_buffer_4 (BUFx2, LVT to RVT), whose input is the scan_in[4] port,
-  # stopped OpenSTA on an assertion in its timing graph.
+  # Cells with an input on a port's net keep their master: in run 12 the swap
+  # of scan_in_buffer_4 (BUFx2, LVT to RVT), whose input is the scan_in[4]
+  # port, stopped OpenSTA on an assertion in its timing graph. Run 12 held
+  # every cell on a port's net, and four INVx1 that drive mac_flit outputs
+  # were left over the slew limit; a side run of the SS pass on run 12's
+  # routed database with this narrower rule swapped them to SLVT and ran
+  # through. That rule has not yet been through a whole sign-off.
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]]} { return 0 }
+    if {$net ne "NULL" && [$iterm isInputSignal] && [llength [$net getBTerms]]} { return 0 }
   }
   return 1
 }
