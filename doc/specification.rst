@@ -952,8 +952,10 @@ FF, hold is mended the same way, where the cell's SS setup slack, written by
 the SS pass, is above 40 ps (an LVT to RVT swap adds up to about 8 ps to a
 stage). Two more passes then mend hold in shift mode, with the shift SDC, at
 SS and at FF, under the same guard on each cell's func SS setup slack.
-Sequential cells, clock gates, the clock generator and every cell on
-a clock net keep their flavour. A last pass at SS reports the result. A miss
+Sequential cells, clock gates, the clock generator, every cell on
+a clock net and every cell with an input on a port's net keep their flavour
+(in run 12 a swap of the buffer behind a ``scan_in`` port stopped the timer on
+an assertion). A last pass at SS reports the result. A miss
 that no swap can mend is listed in the pass's report, since the stage adds
 no cell: an incremental detailed route of the whole block crashed on this
 database.
