@@ -693,7 +693,9 @@ The views have these limits.
   chains, by up to 13.6 ps at SS and 6.7 ps at FF in both modes, and slew at
   SS on the drivers of ``mac_flit[10]``, ``[11]``, ``[21]`` and ``[29]``
   (up to 0.345 ns). A top that drives ``scan_in`` from registers near the
-  pins needs hold margin there (``runs/r12_closure_run.rst``).
+  pins needs hold margin there (``runs/r12_closure_run.rst``). Its views
+  read back with the egress outputs' Liberty setup arcs up to 11.9 ps
+  longer than the netlist's timing at FF (2 items over the 10 ps allowed).
 * In run 11's views, the Liberty setup arcs of the egress outputs
   (``mac_flit``) are up to 15.9 ps longer than the netlist's own timing at
   FF (11.1 ps at SS), above the 10 ps that the views check allows. The model

@@ -138,8 +138,16 @@ its limits; the latest registers are gated ``u_regs`` registers. Floorplan (plac
 1,463,085 route statements of 59,262 nets, none above M7) and its negative case, SLVT share
 (0.62% of 58,089 cells, RVT 5.85%) and its negative case, clock skew's negative case, scan
 shift on the stitched and the final netlist with both negative cases, and the four-state reset
-check with its negative case: ``13 passed, 0 failed``. The hand-off views were not rebuilt on
-this database; they were last built and read back on run 11's.
+check with its negative case: ``13 passed, 0 failed``.
+
+Hand-off views (``make views VIEWS_RUN="run 12"`` at 9acafe9, whose flow differs from 7b93f4f
+only in the ECO's port rule, which the views do not read; ``make views-check``): 19 files from
+the final database, read back with 122 items passing and 2 failing. OpenSTA reproduces
+sign-off's worst setup and hold at SS and FF in both modes to the 0.1 ps printed (func SS hold
+-13.6 ps, sign-off -13.6; shift FF hold -6.7 against sign-off's -6.6). The two misses are the
+Liberty setup arcs of the egress outputs at FF in both modes, up to +11.9 ps on
+``mac_flit[17]`` against the netlist's own timing, over the 10 ps allowed (run 11: +15.9 ps
+at FF, +11.1 at SS, 4 items).
 
 CI
 --

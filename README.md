@@ -75,8 +75,8 @@ Open, each in `signoff/pending` with its figure and cause (run 12):
   left alone for the same reason (a side run with only input-side port nets excluded swapped
   them; not yet through sign-off), and 0.327 ns on one pin behind a scan flop.
 
-Also open: the views' egress output setup arcs were up to 15.9 ps pessimistic against the
-netlist on run 11's views (views check, 4 items); mutants 103 and 107 survive and are argued
+Also open: the views' egress output setup arcs are up to 11.9 ps pessimistic against the
+netlist at FF on run 12's views (views check: 122 passed, 2 failed); mutants 103 and 107 survive and are argued
 equivalent at the pins, not proved. Known weakness: clearing `CTRL.enable` in mid-packet cuts a
 packet silently (specification, Cut packets).
 
