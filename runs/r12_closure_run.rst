@@ -155,6 +155,8 @@ CI
 A clean clone of 5381fb5 failed ``check-vt-share-placed-negative`` (8 passed, 1 failed, 1,158
 s): run 12's placement has 0.07% SLVT, above which the negative case's limit of 0.1% did not
 fail. The case now sets the limit to 0 (86fc630); ``.ci/run`` on a clean clone of 86fc630,
-with an empty HOME: 9 passed, 0 failed, 1,089 s, while detailed routing ran beside it.
+with an empty HOME: 9 passed, 0 failed, 1,089 s, while detailed routing ran beside it. A
+clean clone of 9acafe9 (the ECO's narrowed port rule and the documents; the later commits
+change records and documents only): 9 passed, 0 failed, 1,148 s.
 
 The run wrote its figures to ``runs/signoff.csv`` (``--record``), committed with this record.
