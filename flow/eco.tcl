@@ -150,9 +150,11 @@ proc path_cells {path_end} {
 }
 
 set swaps 0
-proc swap_cell {name target why} {
+proc swap_cell {name target why {cell ""}} {
   global report swaps
-  set cell [get_cells $name]
+  # A register's name holds brackets, which get_cells would read as a
+  # pattern: its caller passes the cell itself.
+  if {$cell eq ""} { set cell [get_cells $name] }
   set from [get_property $cell ref_name]
   # Written before the swap, so that the report shows a swap that stops the run
   puts $report "swap $why $name $from -> $target"
@@ -243,6 +245,24 @@ proc mend_hold {} {
   }
 }
 
+# A data register may go one flavour faster for slew alone: in run 12 a
+# scan flop (SDFHx1, LVT) drove a 100 um net to an XOR2x2 at 0.327 ns at SS,
+# which repair had estimated at 0.261 ns at placement. Its clock pin keeps
+# its shape and nearly its load; the hold passes that follow judge the
+# faster clock-to-output. Clock-generator registers, held registers and
+# registers with an input on a port's net keep their master.
+proc slew_swappable_register {cell inst_name master} {
+  if {![regexp {^(SDF|DFF)} $master]} { return 0 }
+  if {[string match u_clock_gen/* $inst_name]} { return 0 }
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [llength [$net getBTerms]]} { return 0 }
+  }
+  return 1
+}
+
 # Slew at SS: the driver of each pin over its limit goes one flavour faster.
 # The violators are read from report_check_types; a line that does not parse
 # stops the stage.
@@ -274,11 +294,12 @@ proc mend_slew {} {
         set cell [get_cells -of_objects $driver]
         set inst_name [get_full_name $cell]
         set master [get_property $cell ref_name]
-        if {[dict exists $done $inst_name] || ![swappable $inst_name $master]} { continue }
+        if {[dict exists $done $inst_name]} { continue }
+        if {![swappable $inst_name $master] && ![slew_swappable_register $cell $inst_name $master]} { continue }
         set target [swap_target $master faster]
         if {$target eq ""} { continue }
         dict set done $inst_name 1
-        swap_cell $inst_name $target slew
+        swap_cell $inst_name $target slew $cell
       }
     }
     if {![dict size $done]} {
