@@ -48,7 +48,44 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_final.rpt
+
+# Hold on global-route parasitics
+# The placement estimate makes a long wire slower than the router builds it,
+# which hides hold misses: in run 12 the 186 um wire from the scan_in[4] pin
+# to its port buffer read 97.7 ps at placement and 41.9 ps at sign-off, so
+# the hold passes left its path at +62 ps and sign-off found -13.6 ps at SS.
+# Both corners are loaded here, so hold is repaired at each with the repair
+# passes' margins, crossings included. Buffers are counted before and after.
+estimate_parasitics -global_routing
+set_dont_use $hold_dont_use_cells
+set crossing_uncertainty [expr {10 + $crossing_hold_margin}]
+foreach {from to} {clk_core clk_half clk_half clk_core clk_core clk_qtr clk_qtr clk_core clk_half clk_qtr clk_qtr clk_half} {
+  set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks $from] -to [get_clocks $to]
+}
+proc count_hold_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { incr count }
+  }
+  return $count
+}
+set before [count_hold_buffers]
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/grt_hold_before_repair.rpt
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 5
+set after [count_hold_buffers]
+set file [open $report_dir/grt_hold_buffers.rpt w]
+puts $file "hold buffers before $before after $after added [expr {$after - $before}]"
+close $file
+puts "Route: [expr {$after - $before}] hold buffers on global-route parasitics, $after in all"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_hold.rpt
 check_placement -verbose
+# The report below reads the SDC's own 10 ps of hold uncertainty again.
+foreach {from to} {clk_core clk_half clk_half clk_core clk_core clk_qtr clk_qtr clk_core clk_half clk_qtr clk_qtr clk_half} {
+  set_clock_uncertainty -hold 10 -from [get_clocks $from] -to [get_clocks $to]
+}
+set_dont_use $dont_use_cells
 
 estimate_parasitics -global_routing
 set summary [open $report_dir/grt_timing.rpt w]
