@@ -928,6 +928,17 @@ budgets as shift mode sets them, from the mean arrival of ``scan_clk`` at all
 registers; in run 11, without them, five paths from ``axi_bready`` missed
 shift-mode hold at SS by 12.2 ps.
 
+Hold is repaired once more on the global routes, after their last slew
+repair, at both corners in ``func`` mode with the same margins. The placement
+estimate makes a long wire slower than the router builds it, which hides hold
+misses: in run 12 the 186 um wire from the ``scan_in[4]`` pin to its port
+buffer read 97.7 ps at placement and 41.9 ps at sign-off, and that path,
+left at +62 ps by the hold passes, missed hold at SS by 13.6 ps. With both
+corners loaded, a divided clock takes the slow corner's latency up to its
+divider at FF as well, so this pass also buffers ``clk_half`` and ``clk_qtr``
+paths whose FF hold met at sign-off: on run 12's repair database it added
+623 hold buffers.
+
 
 Threshold voltages
 ------------------
@@ -955,7 +966,10 @@ SS and at FF, under the same guard on each cell's func SS setup slack.
 Sequential cells, clock gates, the clock generator, every cell on
 a clock net and every cell with an input on a port's net keep their flavour
 (in run 12 a swap of the buffer behind a ``scan_in`` port stopped the timer on
-an assertion). A last pass at SS reports the result. A miss
+an assertion), with one exception: a data register that drives a pin over the
+slew limit at SS may go one flavour faster (in run 12 a ``SDFHx1`` drove a
+100 um net to an ``XOR2x2`` at 0.327 ns). Its clock pin keeps its shape, and
+the hold passes that follow judge its faster clock-to-output. A last pass at SS reports the result. A miss
 that no swap can mend is listed in the pass's report, since the stage adds
 no cell: an incremental detailed route of the whole block crashed on this
 database.
