@@ -43,11 +43,19 @@ proc physical_masters {} {
 
 # The timer writes the supply ports as plain inputs and the cell's area as the
 # sum of its cells, without a semicolon. The model gets pg_pins for VDD and
-# VSS, and the outline as its area.
-proc finish_model {path area} {
+# VSS, and the outline as its area. The output loads that were added to
+# the parasitics come off the output pins' capacitance.
+proc finish_model {path area loads} {
   set file [open $path]
   set text [read $file]
   close $file
+  dict for {port load} $loads {
+    set start [string first "pin(\"$port\")" $text]
+    if {$start < 0 || ![regexp -indices -start $start {capacitance : ([0-9.]+);} $text -> range]} {
+      error "views: $path has no capacitance on $port"
+    }
+    set text [string replace $text {*}$range [format %.4f [expr {[string range $text {*}$range] - $load}]]]
+  }
   if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "views: $path has no nom_voltage" }
   set edits [regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text]
   incr edits [regsub {area : [0-9.]+ *\n} $text "area : $area;\n" text]
@@ -81,7 +89,6 @@ switch $step {
     set mode $::env(VIEW_MODE)
     read_libraries $corner
     read_db $database
-    read_spef $::env(VIEW_SPEF)
 
     # Model constraints
     # The mode's SDC is taken up to its port budgets, with the common part's
@@ -121,11 +128,51 @@ switch $step {
       }
     }
 
+    # Output loads
+    # write_timing_model sets the port loads aside and adds the outside load
+    # to an output arc through the driver's table alone, which leaves out the
+    # delay it causes in the wire between driver and pin. On the egress pins
+    # that wire delay is up to 12 ps at FF. We put each output's load on its
+    # pin node in a copy of the SPEF instead, and finish_model takes it off
+    # the pin's capacitance again.
+    set loads {}
+    foreach port [get_ports * -filter "direction == output"] {
+      dict set loads [get_full_name $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+    }
     set name sesia_fcp_${mode}_[string tolower $corner]
+    set spef $work_dir/$name.spef
+    set source [open $::env(VIEW_SPEF)]
+    set target [open $spef w]
+    set loaded {}
+    set port ""
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> scale unit]} {
+        set unit_ff [expr {$scale * [dict get {FF 1 PF 1e3} [string toupper $unit]]}]
+      } elseif {[regexp {^\*P\s+(\S+)} $line -> pin] && [dict exists $loads $pin]} {
+        set port $pin
+      } elseif {$line eq "*CAP"} {
+        set count 0
+      } elseif {$port ne "" && $line in {*RES *END}} {
+        puts $target "[incr count] $port [expr {[dict get $loads $port] / $unit_ff}]"
+        lappend loaded $port
+        set port ""
+      } elseif {$port ne ""} {
+        incr count
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    if {[llength $loaded] != [dict size $loads]} {
+      error "views: [llength $loaded] of [dict size $loads] outputs found in $::env(VIEW_SPEF)"
+    }
+    read_spef $spef
+
     write_timing_model -library_name $name -cell_name sesia_fcp $view_dir/$name.lib
+    file delete $spef
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    finish_model $view_dir/$name.lib [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+    finish_model $view_dir/$name.lib [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]] $loads
   }
 
   default {
