@@ -495,7 +495,13 @@ written one corner and one mode to an OpenROAD session, because with several
 corners loaded a fast view takes the slow clock-to-output and hides hold
 misses at the chip level. They are written from the mode's SDC up to its port
 budgets and without ``set_driving_cell``, because ``write_timing_model`` would
-count the clock port's driving cell into every arc.
+count the clock port's driving cell into every arc. Each output's 10 fF load is
+put on its pin node in a copy of the parasitics before the model is written,
+and taken off the pin's capacitance afterwards. ``write_timing_model`` sets
+port loads aside and adds them through the driver's table alone, which leaves
+out the delay that the load adds in the wire to the pin (11.9 ps on
+``mac_flit[17]`` at FF in run 12). The arcs are therefore exact at the load
+budget, and above it the slope still comes from the driver's table.
 
 .. list-table::
    :header-rows: 1
