@@ -500,8 +500,9 @@ put on its pin node in a copy of the parasitics before the model is written,
 and taken off the pin's capacitance afterwards. ``write_timing_model`` sets
 port loads aside and adds them through the driver's table alone, which leaves
 out the delay that the load adds in the wire to the pin (11.9 ps on
-``mac_flit[17]`` at FF in run 12). The arcs are therefore exact at the load
-budget, and above it the slope still comes from the driver's table.
+``mac_flit[17]`` at FF in run 12). At the load budget the output setup arcs
+then agree with the netlist's timing (within 0.7 ps on a func FF model written
+from run 12's views); above it the slope still comes from the driver's table.
 
 .. list-table::
    :header-rows: 1
