@@ -700,12 +700,17 @@ The views have these limits.
   chains, by up to 13.6 ps at SS and 6.7 ps at FF in both modes, and slew at
   SS on the drivers of ``mac_flit[10]``, ``[11]``, ``[21]`` and ``[29]``
   (up to 0.345 ns). A top that drives ``scan_in`` from registers near the
-  pins needs hold margin there (``runs/r12_closure_run.rst``). Its views
-  read back with the egress outputs' Liberty setup arcs up to 11.9 ps
-  longer than the netlist's timing at FF (2 items over the 10 ps allowed).
-* In run 11's views, the Liberty setup arcs of the egress outputs
-  (``mac_flit``) are up to 15.9 ps longer than the netlist's own timing at
-  FF (11.1 ps at SS), above the 10 ps that the views check allows. The model
-  is pessimistic there.
+  pins needs hold margin there (``runs/r12_closure_run.rst``). In its views
+  the egress outputs' setup slack is up to 11.9 ps larger in the model than
+  in the netlist's timing at FF (2 items over the 10 ps allowed), so the
+  model is optimistic there.
+* In run 11's views, the egress outputs' (``mac_flit``) setup slack is up to
+  15.9 ps larger in the model than in the netlist's own timing at FF (11.1 ps
+  at SS), above the 10 ps that the views check allows.
+* Run 13 signs off (SIGNOFF PASS, ``runs/r13_signoff_run.rst``) with hold at
+  least +8.9 ps at FF and +14.0 ps at SS in both modes, the ``scan_in`` paths
+  included, and slew at most 0.319 ns at SS. Its views read back with 124
+  items passing and none failing, since the models now carry the outputs'
+  load in the wire to the pin.
 * The remarks above on ``axi_rdata`` buffering and the 60 ps figure were
   measured on run 7's views, and were not measured again on run 11's.

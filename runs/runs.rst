@@ -153,3 +153,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 59.3% final
      - 58,089 placed, 3,399 hold buffers
      - r12_closure_run.rst
+   * - 13
+     - clean clone, flow of 7f63ce1 (hold repair on global routes, ECO slew swaps on output drivers and a register)
+     - whole sign-off, SIGNOFF PASS
+     - +5.9 (sign-off, SS)
+     - 0
+     - +8.9 ps at FF (func), +9.2 at FF (shift)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 59.4% final
+     - 58,712 placed, 4,022 hold buffers
+     - r13_signoff_run.rst
