@@ -192,19 +192,20 @@ gds: $(FLOW_BUILD)/6_final.gds
 
 # Hand-off views
 # Every view is written from one routed database (VIEWS_DB) into one folder
-# (VIEWS_DIR), with logs and work files beside it in VIEWS_WORK. Sign-off's
-# parasitics are used when they are newer than the database. Otherwise the
-# platform rules extract them, once for all three corners, since the rules
-# hold a single RC corner.
+# (VIEWS_DIR), with logs and work files beside it in VIEWS_WORK. The views
+# need nothing from a sign-off run, so make signoff writes them first and
+# sign-off compares the committed ones (HANDOFF_DIR) with them. The platform
+# rules extract the parasitics once for all three corners, since they hold a
+# single RC corner, with the via resistances that sign-off's extraction sets.
 VIEWS_DB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS_GDS ?= $(basename $(VIEWS_DB)).gds
 VIEWS_SCAN_REPORT ?= $(dir $(VIEWS_DB))reports/scan_chains.rpt
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_WORK ?= $(VIEWS_DIR)-work
-VIEWS_SIGNOFF_SPEF ?= build/signoff/parasitics
 VIEWS_SIGNOFF_REPORT ?= build/signoff/report.json
 VIEWS_RUN ?= unnamed run
 VIEWS_CORES ?= 2
+VIEWS_JOBS ?= 6
 VIEWS_TIMEOUT ?= 1800
 VIEWS_CHECK_DIR ?= $(VIEWS_WORK)/check
 
@@ -212,16 +213,17 @@ VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEWS_OPENROAD = timeout $(VIEWS_TIMEOUT) openroad -threads $(VIEWS_CORES) -exit -no_splash
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
-VIEWS_SDC = $(foreach mode,common $(VIEW_MODES),$(VIEWS_DIR)/constraints/sesia_fcp_$(mode).sdc)
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 view_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 view_seq_libs = $(foreach vt,LVT SLVT RVT,$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_$(vt)_$(call view_upper,$(1))_nldm_220123.lib)
-view_signoff_spef = $(VIEWS_SIGNOFF_SPEF)/$(call view_upper,$(1)).spef
-view_spef_source = $(if $(shell test -f $(call view_signoff_spef,$(1)) && test $(call view_signoff_spef,$(1)) -nt $(VIEWS_DB) && echo 1),$(call view_signoff_spef,$(1)),$(VIEWS_WORK)/extracted.spef)
 
-VIEW_FILES = sesia_fcp.odb sesia_fcp.gds sesia_fcp.lef sesia_fcp.v sesia_fcp.pg.v sesia_fcp_pins.csv scan_chains.rpt \
-  $(foreach corner,$(VIEW_CORNERS),sesia_fcp_$(corner).spef $(foreach mode,$(VIEW_MODES),sesia_fcp_$(mode)_$(corner).lib)) \
-  $(foreach mode,common $(VIEW_MODES),constraints/sesia_fcp_$(mode).sdc)
+# The views that chip integration reads are committed in HANDOFF_DIR; the
+# netlists, GDS, SPEF and database stay build products.
+HANDOFF_DIR = handoff
+HANDOFF_FILES = sesia_fcp.lef sesia_fcp_pins.csv scan_chains.rpt \
+  $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),sesia_fcp_$(mode)_$(corner).lib sesia_fcp_$(mode)_$(corner).sdc))
+VIEW_FILES = $(HANDOFF_FILES) sesia_fcp.odb sesia_fcp.gds sesia_fcp.v sesia_fcp.pg.v \
+  $(foreach corner,$(VIEW_CORNERS),sesia_fcp_$(corner).spef)
 
 # Sequential libraries without the condition on the clock gates' CLK to GCLK
 # arcs (see flow/views.tcl). The copy must differ, or the kit has changed.
@@ -241,11 +243,7 @@ $(VIEWS_DIR)/sesia_fcp.gds: $(VIEWS_GDS) $(VIEWS_DB)
 
 $(VIEWS_DIR)/scan_chains.rpt: $(VIEWS_SCAN_REPORT)
 	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+	{ echo "# Scan chains of sesia_fcp, written by the scan stitching stage (flow/stitch.tcl), copied by 'make views'"; cat $<; } > $@
 
 $(VIEWS_DIR)/sesia_fcp.lef $(VIEWS_DIR)/sesia_fcp.v $(VIEWS_DIR)/sesia_fcp.pg.v &: $(VIEWS_DB) flow/views.tcl
 	@mkdir -p $(VIEWS_WORK)
@@ -256,7 +254,7 @@ $(VIEWS_WORK)/extracted.spef: $(VIEWS_DB) flow/views.tcl
 	$(VIEWS_ENV) VIEW_STEP=extract VIEW_SPEF=$@ $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/extract.log 2>&1
 
 define view_corner_rules
-$(VIEWS_DIR)/sesia_fcp_$(1).spef: $(call view_spef_source,$(1))
+$(VIEWS_DIR)/sesia_fcp_$(1).spef: $(VIEWS_WORK)/extracted.spef
 	@mkdir -p $$(@D) $(VIEWS_WORK)
 	cp $$< $$@
 	echo $$< > $(VIEWS_WORK)/spef_$(1).source
@@ -267,6 +265,11 @@ $(VIEWS_DIR)/sesia_fcp_$(2)_$(1).lib: $(VIEWS_DB) $(VIEWS_DIR)/sesia_fcp_$(1).sp
     flow/views.tcl constraints/sesia_fcp_common.sdc constraints/sesia_fcp_$(2).sdc
 	$(VIEWS_ENV) VIEW_STEP=liberty VIEW_CORNER=$(call view_upper,$(1)) VIEW_MODE=$(2) VIEW_SPEF=$(VIEWS_DIR)/sesia_fcp_$(1).spef \
 	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/liberty_$(2)_$(1).log 2>&1
+
+$(VIEWS_DIR)/sesia_fcp_$(2)_$(1).sdc: $(VIEWS_DB) $(VIEWS_DIR)/sesia_fcp_$(1).spef $(call view_seq_libs,$(1)) \
+    flow/views.tcl constraints/sesia_fcp_common.sdc constraints/sesia_fcp_$(2).sdc
+	$(VIEWS_ENV) VIEW_STEP=sdc VIEW_CORNER=$(call view_upper,$(1)) VIEW_MODE=$(2) VIEW_SPEF=$(VIEWS_DIR)/sesia_fcp_$(1).spef \
+	  VIEW_SDC=$$@ $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/sdc_$(2)_$(1).log 2>&1
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(corner))))
@@ -303,6 +306,13 @@ $(VIEWS_DIR)/manifest.json: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) scripts/vie
 
 .PHONY: views
 views: $(VIEWS_DIR)/manifest.json
+
+# Copies the views that integration reads into the committed folder, after a
+# change that moves them; sign-off's rebuilt check then compares the two.
+.PHONY: handoff
+handoff: views
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/
 
 # Read-back
 # Each view is read by the tool that uses it. A missing view, a tool that
@@ -416,7 +426,8 @@ model:
 # the same data. The verdict of the command is kept and every own check runs.
 .PHONY: signoff
 signoff: gds
-	@status=0; $(SIGNOFF) --record --out build/signoff -j $(ROUTE_CORES) || status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -j $(VIEWS_JOBS) views || status=1; \
+	  $(SIGNOFF) --record --out build/signoff -j $(ROUTE_CORES) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CLOCK_SKEW_SPEF_SS=build/signoff/parasitics/SS.spef \
 	    CLOCK_SKEW_SPEF_FF=build/signoff/parasitics/FF.spef || status=1; exit $$status
 

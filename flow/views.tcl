@@ -28,6 +28,109 @@ proc read_libraries {corner} {
   }
 }
 
+# Hand-off constraints
+# The hand-off SDC of a mode and corner is the project's SDC with every value
+# that a Tcl command works out on this layout written out: the common part in
+# place of its source command, the port budgets' reference pins that the
+# sign-off tool's at_mean_arrival picks at that corner, and the port lists
+# that a loop gathers. The pins differ between corners: one file for all three
+# (the pin nearest the mean at every corner) read up to 1.1 ps away from the
+# project's SDC at SS on run 13's layout. Every command is also run here, in order, so that each
+# later figure sees the same constraints as the project's SDC would give.
+# Anything left that plain SDC cannot read stops the step.
+proc spell_object {object} {
+  if {![regexp {_p_(Pin|Port|Instance|Net|Clock)$} $object -> kind]} { return "" }
+  set command [dict get {Pin get_pins Port get_ports Instance get_cells Net get_nets Clock get_clocks} $kind]
+  return [list $kind $command [get_full_name $object]]
+}
+
+proc spell_value {value expand} {
+  set words {}
+  set group ""
+  set names {}
+  foreach item $value {
+    set spelled [spell_object $item]
+    if {$spelled eq ""} {
+      if {!$expand} { error "views: a value that is not a list of design objects: $value" }
+      lappend words $item
+      continue
+    }
+    lassign $spelled kind command name
+    if {$expand} {
+      lappend words "\[$command [list $name]\]"
+    } else {
+      if {$group ne "" && $group ne $command} { error "views: a list of mixed objects: $value" }
+      set group $command
+      lappend names $name
+    }
+  }
+  if {$expand} { return [join $words " "] }
+  if {$group eq ""} { error "views: an empty object list" }
+  return "\[$group [list $names]\]"
+}
+
+proc handoff_commands {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  if {[lindex $lines end] eq ""} { set lines [lrange $lines 0 end-1] }
+  set out {}
+  set command ""
+  foreach line $lines {
+    append command $line
+    if {![info complete $command]} { append command \n; continue }
+    set text $command
+    set command ""
+    set trimmed [string trim $text]
+    if {$trimmed eq "" || [string index $trimmed 0] eq "#"} { lappend out $text; continue }
+    set words [regexp -inline -all {\S+} $trimmed]
+    set verb [lindex $words 0]
+    if {$verb eq "source"} {
+      set target [lindex $words 1]
+      if {[string match constraints/*.sdc $target]} {
+        lappend out {*}[handoff_commands $target]
+      } else {
+        uplevel #0 $text
+      }
+      continue
+    }
+    if {$verb in {set foreach if proc}} { uplevel #0 $text; continue }
+    uplevel #0 $text
+    set spelled ""
+    set at 0
+    foreach {match expand name} [regexp -all -inline -indices {(\{\*\})?\$([A-Za-z_][A-Za-z0-9_]*)} $text] {
+      append spelled [string range $text $at [expr {[lindex $match 0] - 1}]]
+      set variable [string range $text {*}$name]
+      append spelled [spell_value [set ::$variable] [expr {[lindex $expand 0] >= 0}]]
+      set at [expr {[lindex $match 1] + 1}]
+    }
+    append spelled [string range $text $at end]
+    lappend out $spelled
+  }
+  return $out
+}
+
+proc write_handoff_sdc {mode corner path} {
+  set lines [handoff_commands constraints/sesia_fcp_$mode.sdc]
+  set text [join $lines \n]
+  # Object names are braced, and a name may hold a '$', so they are set
+  # aside before the search.
+  regsub -all {\[get_(pins|ports|cells|nets|clocks) \{[^\}]*\}\]} $text {[get_\1 {}]} plain
+  foreach pattern {{^\s*[^#\s].*\$} {^\s*source\s} {^\s*[^#\s].*at_mean_arrival} {^\s*foreach\s} {^\s*[^#\s].*/opt/}} {
+    if {[regexp -line $pattern $plain found]} { error "views: the hand-off SDC still holds '$found'" }
+  }
+  set file [open $path w]
+  puts $file "# Hand-off constraints of sesia_fcp, mode $mode, for timing at the $corner corner."
+  puts $file "# Written by 'make views' (flow/views.tcl, step sdc) from constraints/sesia_fcp_$mode.sdc"
+  puts $file "# and constraints/sesia_fcp_common.sdc. Plain SDC: it reads no other file. Each port"
+  puts $file "# budget's reference pin is the register that the sign-off tool's at_mean_arrival picks"
+  puts $file "# on this layout at $corner: the one nearest its clock's mean arrival there. Use this file"
+  puts $file "# with the $corner libraries; each corner has its own."
+  puts $file ""
+  puts $file $text
+  close $file
+}
+
 # Cells without a signal pin (fill, taps, decaps) stay out of the netlists.
 proc physical_masters {} {
   set names {}
@@ -62,7 +165,8 @@ proc finish_model {path area loads} {
   foreach {name type} {VDD primary_power VSS primary_ground} {
     incr edits [regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }" text]
   }
-  if {$edits != 4} { error "views: $path is not laid out as expected, $edits of 4 edits made" }
+  incr edits [regsub {comment\s*:\s*"";} $text "comment : \"Timing model of sesia_fcp, written by 'make views' (flow/views.tcl, step liberty: write_timing_model)\";" text]
+  if {$edits != 5} { error "views: $path is not laid out as expected, $edits of 5 edits made" }
   set file [open $path w]
   puts -nonewline $file $text
   close $file
@@ -71,15 +175,29 @@ proc finish_model {path area loads} {
 switch $step {
   abstract {
     read_db $database
-    write_abstract_lef -bloat_occupied_layers $view_dir/sesia_fcp.lef
+    write_abstract_lef -bloat_occupied_layers $work_dir/sesia_fcp.lef
+    set file [open $work_dir/sesia_fcp.lef]
+    set text [read $file]
+    close $file
+    set file [open $view_dir/sesia_fcp.lef w]
+    puts $file "# Abstract of sesia_fcp, written by 'make views' (flow/views.tcl, step abstract: write_abstract_lef)"
+    puts -nonewline $file $text
+    close $file
     set physical [physical_masters]
     write_verilog -remove_cells $physical $view_dir/sesia_fcp.v
     write_verilog -include_pwr_gnd -remove_cells $physical $view_dir/sesia_fcp.pg.v
   }
 
   extract {
-    # The platform rules hold one RC corner, so one extraction serves SS, TT and FF.
+    # The platform rules hold one RC corner, so one extraction serves SS, TT and
+    # FF. The kit's technology gives the cut layers no resistance; they get the
+    # ones that sign-off's extraction sets (read in its parasitics script), and
+    # the SPEF then equals sign-off's but for its header date (run 13's layout).
     read_db $database
+    foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $::env(VIEW_SPEF)
   }
@@ -173,6 +291,17 @@ switch $step {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     finish_model $view_dir/$name.lib [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]] $loads
+  }
+
+  sdc {
+    # One corner a session, as the sign-off tool times each corner, so that
+    # each corner's reference pins are the ones the project's SDC gives there.
+    set corner $::env(VIEW_CORNER)
+    read_libraries $corner
+    read_db $database
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    write_handoff_sdc $::env(VIEW_MODE) $corner $::env(VIEW_SDC)
   }
 
   default {

@@ -63,3 +63,66 @@ reason = "no writable field of the register map lies in write data bits 21 or 24
 what = "constant_output"
 names = ["axi_rdata[24]", "axi_rdata[29]", "noc_credit_circuit[6]"]
 reason = "no register reads back a 1 in bits 24 or 29 (ID has 0x5EF0 in bits 31 to 16), and circuit numbers stay below 39, so bit 6 of a returned circuit is always 0"
+
+# Hand-off views
+# The committed views that chip integration reads (handoff/) equal the ones that
+# make views writes from this build's final database; make signoff writes them first.
+[[rebuilt]]
+committed = "handoff/sesia_fcp.lef"
+built = "build/flow/views/sesia_fcp.lef"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_pins.csv"
+built = "build/flow/views/sesia_fcp_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.rpt"
+built = "build/flow/views/scan_chains.rpt"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_func_ss.lib"
+built = "build/flow/views/sesia_fcp_func_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_func_ss.sdc"
+built = "build/flow/views/sesia_fcp_func_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_func_tt.lib"
+built = "build/flow/views/sesia_fcp_func_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_func_tt.sdc"
+built = "build/flow/views/sesia_fcp_func_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_func_ff.lib"
+built = "build/flow/views/sesia_fcp_func_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_func_ff.sdc"
+built = "build/flow/views/sesia_fcp_func_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_shift_ss.lib"
+built = "build/flow/views/sesia_fcp_shift_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_shift_ss.sdc"
+built = "build/flow/views/sesia_fcp_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_shift_tt.lib"
+built = "build/flow/views/sesia_fcp_shift_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_shift_tt.sdc"
+built = "build/flow/views/sesia_fcp_shift_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_shift_ff.lib"
+built = "build/flow/views/sesia_fcp_shift_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/sesia_fcp_shift_ff.sdc"
+built = "build/flow/views/sesia_fcp_shift_ff.sdc"

@@ -27,7 +27,7 @@ def command_output(command):
 
 
 def generator(name, work, database):
-    corner = re.search(r"_(ss|tt|ff)\.(lib|spef)$", name)
+    corner = re.search(r"_(ss|tt|ff)\.(lib|spef|sdc)$", name)
     corner = corner.group(1).upper() if corner else ""
     if name == "sesia_fcp.odb":
         return "copy of the routed database", database
@@ -42,17 +42,16 @@ def generator(name, work, database):
     if name.endswith(".spef"):
         with open(os.path.join(work, f"spef_{corner.lower()}.source")) as stream:
             source = stream.read().strip()
-        if source.endswith("extracted.spef"):
-            return ("OpenROAD extract_parasitics with the platform's rcx_patterns.rules (flow/views.tcl, step extract); "
-                    "the rules hold one RC corner, so SS, TT and FF are one extraction"), source
-        return ("sign-off's own extraction (parasitics/%s.spef); it extracts one RC corner, so the three files "
-                "differ only in their header date" % corner), source
+        return ("OpenROAD extract_parasitics with the platform's rcx_patterns.rules and sign-off's via resistances "
+                "(flow/views.tcl, step extract); the rules hold one RC corner, so SS, TT and FF are one extraction"), source
     if name.endswith(".lib"):
         mode = name.split("_")[2]
         return (f"OpenROAD write_timing_model at {corner} alone, from constraints/sesia_fcp_{mode}.sdc up to its port "
                 "budgets and without set_driving_cell, on the SPEF of that corner (flow/views.tcl, step liberty)"), database
-    if name.startswith("constraints/"):
-        return "copy of the committed SDC", name
+    if name.endswith(".sdc"):
+        mode = name.split("_")[2]
+        return (f"plain SDC from constraints/sesia_fcp_{mode}.sdc and constraints/sesia_fcp_common.sdc, with the "
+                f"reference pins that at_mean_arrival picks at {corner} written out (flow/views.tcl, step sdc)"), database
     if name == "sesia_fcp_pins.csv":
         return "scripts/pin_order.tcl", database
     if name == "scan_chains.rpt":
