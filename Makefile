@@ -316,26 +316,68 @@ handoff: views
 
 # Read-back
 # Each view is read by the tool that uses it. A missing view, a tool that
-# stops and a time-out all fail the check.
-VIEWS_CHECK = python3 scripts/views/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) \
-  --signoff-report $(VIEWS_SIGNOFF_REPORT) --timeout $(VIEWS_TIMEOUT)
+# stops and a time-out all fail the check. VIEWS_JOBS sessions run at once.
+VIEWS_CHECK = python3 scripts/views/check_views.py --work $(VIEWS_WORK) \
+  --signoff-report $(VIEWS_SIGNOFF_REPORT) --timeout $(VIEWS_TIMEOUT) --jobs $(VIEWS_JOBS)
 
 .PHONY: views-check
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	$(VIEWS_CHECK) --out $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --out $(VIEWS_CHECK_DIR)
 
 # A LEF without one pin must fail the LEF read-back
 .PHONY: views-check-negative
 views-check-negative:
 	@mkdir -p $(VIEWS_CHECK_DIR)/negative
 	python3 tests/cases/lef_drop_pin.py --lef $(VIEWS_DIR)/sesia_fcp.lef --pin "mac_flit[7]" --out $(VIEWS_CHECK_DIR)/negative/sesia_fcp.lef
-	@if $(VIEWS_CHECK) --only lef --lef $(VIEWS_CHECK_DIR)/negative/sesia_fcp.lef --out $(VIEWS_CHECK_DIR)/negative \
+	@if $(VIEWS_CHECK) --views $(VIEWS_DIR) --only lef --lef $(VIEWS_CHECK_DIR)/negative/sesia_fcp.lef --out $(VIEWS_CHECK_DIR)/negative \
 	    > $(VIEWS_CHECK_DIR)/negative/check.log 2>&1; then \
 	  echo "views check passed on a LEF without mac_flit[7]"; exit 1; \
 	fi
 	@grep '^FAIL: lef.*mac_flit\[7\]' $(VIEWS_CHECK_DIR)/negative/check.log || \
 	  { echo "views check failed, but not on mac_flit[7]: see $(VIEWS_CHECK_DIR)/negative/check.log"; exit 1; }
+	@echo "views check failed as it must"
+
+# The negative SDC cases run on a copy of the views folder that links every
+# view but the func SS hand-off SDC, which the case writes.
+views_negative_sdc = $(VIEWS_CHECK_DIR)/negative_$(1)/views/sesia_fcp_func_ss.sdc
+define views_negative_folder
+	@rm -rf $(VIEWS_CHECK_DIR)/negative_$(1)
+	@mkdir -p $(VIEWS_CHECK_DIR)/negative_$(1)/views
+	ln -s $(abspath $(VIEWS_DIR))/* $(VIEWS_CHECK_DIR)/negative_$(1)/views/
+	rm $(call views_negative_sdc,$(1))
+endef
+
+# A hand-off SDC that sources the sign-off helper must fail the SDC read-back
+# on that file, both in its text and in OpenSTA's read of it
+.PHONY: views-check-negative-sdc-source
+views-check-negative-sdc-source:
+	$(call views_negative_folder,sdc_source)
+	python3 tests/cases/sdc_source_helper.py --sdc $(VIEWS_DIR)/sesia_fcp_func_ss.sdc --source /opt/signoff/sdc.tcl \
+	  --out $(call views_negative_sdc,sdc_source)
+	@if $(VIEWS_CHECK) --views $(VIEWS_CHECK_DIR)/negative_sdc_source/views --only sdc --modes func --corners SS \
+	    --out $(VIEWS_CHECK_DIR)/negative_sdc_source > $(VIEWS_CHECK_DIR)/negative_sdc_source/check.log 2>&1; then \
+	  echo "views check passed on a func SS SDC that sources /opt/signoff/sdc.tcl"; exit 1; \
+	fi
+	@grep '^FAIL: sdc: func SS: sesia_fcp_func_ss.sdc line [0-9]* .*/opt/signoff/sdc.tcl' $(VIEWS_CHECK_DIR)/negative_sdc_source/check.log && \
+	  grep '^FAIL: sdc: func SS: sesia_fcp_func_ss.sdc touched .*outside .*/opt/signoff/sdc.tcl (source)' \
+	    $(VIEWS_CHECK_DIR)/negative_sdc_source/check.log || \
+	  { echo "views check failed, but not on /opt/signoff/sdc.tcl: see $(VIEWS_CHECK_DIR)/negative_sdc_source/check.log"; exit 1; }
+	@echo "views check failed as it must"
+
+# A hand-off SDC with the egress budget at 520 ps must fail the port comparison
+# on the mac_* ports
+.PHONY: views-check-negative-sdc-budget
+views-check-negative-sdc-budget:
+	$(call views_negative_folder,sdc_budget)
+	python3 tests/cases/sdc_change_budget.py --sdc $(VIEWS_DIR)/sesia_fcp_func_ss.sdc --ports "mac_*" --max 520 \
+	  --out $(call views_negative_sdc,sdc_budget)
+	@if $(VIEWS_CHECK) --views $(VIEWS_CHECK_DIR)/negative_sdc_budget/views --only ports --modes func --corners SS \
+	    --out $(VIEWS_CHECK_DIR)/negative_sdc_budget > $(VIEWS_CHECK_DIR)/negative_sdc_budget/check.log 2>&1; then \
+	  echo "views check passed on a func SS SDC with the mac_* budget at 520 ps"; exit 1; \
+	fi
+	@grep '^FAIL: ports: func SS: .* beyond: mac_' $(VIEWS_CHECK_DIR)/negative_sdc_budget/check.log || \
+	  { echo "views check failed, but not on the mac_* ports: see $(VIEWS_CHECK_DIR)/negative_sdc_budget/check.log"; exit 1; }
 	@echo "views check failed as it must"
 
 .PHONY: check-floorplan
@@ -359,6 +401,7 @@ check-floorplan-negative: place
 
 # Own checks: SLVT share, clock insertion and skew, scan shift
 include scripts/checks/checks.mk
+include eco/eco.mk
 
 # CI has no final database, so the SLVT share is judged after placement there
 .PHONY: check-vt-share-placed check-vt-share-placed-negative
