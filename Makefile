@@ -360,7 +360,7 @@ views-check-negative-sdc-source:
 	  echo "views check passed on a func SS SDC that sources /opt/signoff/sdc.tcl"; exit 1; \
 	fi
 	@grep '^FAIL: sdc: func SS: sesia_fcp_func_ss.sdc line [0-9]* .*/opt/signoff/sdc.tcl' $(VIEWS_CHECK_DIR)/negative_sdc_source/check.log && \
-	  grep '^FAIL: sdc: func SS: sesia_fcp_func_ss.sdc touched .*outside .*/opt/signoff/sdc.tcl (source)' \
+	  grep '^FAIL: sdc: func SS: sesia_fcp_func_ss.sdc touched files outside .*/opt/signoff/sdc.tcl (source)' \
 	    $(VIEWS_CHECK_DIR)/negative_sdc_source/check.log || \
 	  { echo "views check failed, but not on /opt/signoff/sdc.tcl: see $(VIEWS_CHECK_DIR)/negative_sdc_source/check.log"; exit 1; }
 	@echo "views check failed as it must"

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import csv
 import glob
 import hashlib
 import json
@@ -19,10 +20,22 @@ TECH_LEF = os.path.join(KIT, "lef", "asap7_tech_1x_201209.lef")
 SLACK_TOLERANCE = 5.0
 # The model's port slacks agree with the netlist's to within this much, in ps
 ARC_TOLERANCE = 10.0
+# The hand-off SDCs' port slacks agree with the project SDCs' to within this much, in ps
+PORT_TOLERANCE = 1.0
 # Ports that carry no timing in a mode: the clocks and the static mode pins
 QUIET_PORTS = {"clk_core", "scan_clk", "test_mode", "scan_en"}
-ARC_SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
-SECTIONS = ["manifest", "lef", "liberty", "netlist", "timing", "arcs", "gds", "pins"]
+MODES = ["func", "shift"]
+CORNERS = ["SS", "TT", "FF"]
+TIMED_CORNERS = ["SS", "FF"]
+SECTIONS = ["manifest", "lef", "liberty", "netlist", "sdc", "timing", "ports", "arcs", "gds", "pins"]
+
+# Tcl commands that read, write or run something, and paths that leave the folder
+FILE_COMMAND = re.compile(r"(?<![\w$/.-])(?:::)?(source|read_sdc|open|exec|file|glob|load|package|include|read_\w+|write_\w+)"
+                          r"(?![\w/.-])")
+PATH = r'[^\s\[\]{}";]*'
+PATH_END = r'(?=/|[\s}"\];]|$)'
+OUTSIDE_PATH = re.compile(r'(?:^|(?<=[\s{"\[;=]))(/[\w.~$-]' + PATH + '|~' + PATH + r'|\.\.' + PATH_END + PATH
+                          + '|' + PATH + r'/\.\.' + PATH_END + PATH + ')')
 
 
 class Results:
@@ -149,9 +162,18 @@ def check_manifest(results, options):
     results.check("manifest", not wrong, f"checksums of {len(listed) - len(wrong)} of {len(listed)} files match"
                   + (f", changed: {wrong}" if wrong else ""))
     results.note("manifest", f"run '{manifest['run']}', commit {manifest['commit'][:7]}, database {manifest['database']}")
-    for name in ("sesia_fcp_ss.spef", "sesia_fcp_tt.spef", "sesia_fcp_ff.spef"):
-        if name in listed:
-            results.note("manifest", f"{name} from {listed[name]['source']}")
+
+    # Every SPEF is a copy of the views' own extraction
+    extracted = os.path.join(options.work, "extracted.spef")
+    digest = sha256(extracted) if os.path.isfile(extracted) else None
+    for corner in CORNERS:
+        name = f"sesia_fcp_{corner.lower()}.spef"
+        if name not in listed:
+            continue
+        source = os.path.realpath(os.path.join(options.root, listed[name]["source"]))
+        results.check("manifest", source == os.path.realpath(extracted) and listed[name]["sha256"] == digest,
+                      f"{name} from {listed[name]['source']}, "
+                      + ("equal to the views' own extraction" if digest else f"and {extracted} is missing"))
     return manifest
 
 
@@ -283,9 +305,175 @@ def arcs_environment(options, mode, corner):
             "CHECK_WRAPPER": os.path.join(options.out, "wrapper.v")}
 
 
-def timing_environment(options, mode, corner):
-    return {"CHECK_CORNER": corner, "CHECK_MODE": mode, "CHECK_VIEWS": options.views,
-            "CHECK_LIB_DIR": os.path.join(options.work, "lib"), "CHECK_OUT": options.out}
+def timing_environment(options, mode, corner, constraints="handoff"):
+    return {"CHECK_CORNER": corner, "CHECK_MODE": mode, "CHECK_VIEWS": options.views, "CHECK_CONSTRAINTS": constraints,
+            "CHECK_ROOT": options.root, "CHECK_LIB_DIR": os.path.join(options.work, "lib"), "CHECK_OUT": options.out}
+
+
+def timing_log(options, mode, corner, constraints="handoff"):
+    prefix = "timing" if constraints == "handoff" else "timing_project"
+    return os.path.join(options.out, f"{prefix}_{mode}_{corner}.log")
+
+
+def handoff_sdc(options, mode, corner):
+    return os.path.join(options.views, f"sesia_fcp_{mode}_{corner.lower()}.sdc")
+
+
+def sdc_reads_environment(options, mode, corner):
+    return {"CHECK_CORNER": corner, "CHECK_VIEWS": options.views, "CHECK_LIB_DIR": os.path.join(options.work, "lib"),
+            "CHECK_SDC": os.path.basename(handoff_sdc(options, mode, corner))}
+
+
+def check_sdc_text(results, options, mode, corner):
+    section = "sdc"
+    path = handoff_sdc(options, mode, corner)
+    name = os.path.basename(path)
+    if not results.check(section, os.path.isfile(path), f"{mode} {corner}: {name} present"):
+        return
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    commands = 0
+    findings = 0
+    comment = False
+    for number, line in enumerate(lines, 1):
+        # A comment goes on over a line that ends in a backslash.
+        continued = line.endswith("\\")
+        if comment or line.lstrip().startswith("#"):
+            comment = continued
+            continue
+        if line.strip():
+            commands += 1
+        words = [match.group(1) for match in FILE_COMMAND.finditer(line)]
+        paths = [match.group(1) for match in OUTSIDE_PATH.finditer(line)]
+        if words or paths:
+            findings += 1
+            found = [f"command {word}" for word in words] + [f"path {path}" for path in paths]
+            results.check(section, False, f"{mode} {corner}: {name} line {number} reads outside the folder "
+                          f"({', '.join(found)}): {line.strip()[:160]}")
+    if not findings:
+        results.check(section, commands > 0, f"{mode} {corner}: {name} has {commands} command lines, none with a file "
+                      "command or a path out of the folder")
+
+
+def check_sdc_reads(results, options, mode, corner):
+    section = "sdc"
+    path = handoff_sdc(options, mode, corner)
+    name = os.path.basename(path)
+    if not os.path.isfile(path):
+        results.check(section, False, f"{mode} {corner}: OpenSTA can't read {name}, which is missing")
+        return
+    output = run_tool(results, section, f"OpenSTA reading {name}", sta("sdc_reads.tcl"),
+                      os.path.join(options.out, f"sdc_reads_{mode}_{corner}.log"), options.timeout,
+                      sdc_reads_environment(options, mode, corner))
+    if output is None:
+        return
+    warnings = [line for line in warnings_of(output) if "STA-1212" not in line]
+    results.check(section, not warnings, f"{mode} {corner}: {name} read over the netlist with {len(warnings)} warnings"
+                  + (f": {warnings[:3]}" if warnings else ""))
+    folder = os.path.realpath(options.views)
+    touched = {}
+    for line in output.splitlines():
+        if line.startswith("TOUCHED "):
+            command, _, target = line[len("TOUCHED "):].partition(" | ")
+            touched.setdefault(target, set()).add(command)
+    inside = {target for target in touched
+              if os.path.isabs(target) and os.path.commonpath([os.path.realpath(target), folder]) == folder}
+    outside = sorted(set(touched) - inside)
+    # The SDC's own read must show up, or the watch saw nothing.
+    if not results.check(section, os.path.realpath(path) in {os.path.realpath(target) for target in inside},
+                         f"{mode} {corner}: the watch on OpenSTA's file commands saw {name} itself read"):
+        return
+    if outside:
+        results.check(section, False, f"{mode} {corner}: {name} touched files outside {folder}: "
+                      + ", ".join(f"{target} ({' '.join(sorted(touched[target]))})" for target in outside[:10]))
+    else:
+        results.check(section, True, f"{mode} {corner}: {name} touched only files in the hand-off folder: "
+                      + " ".join(sorted(os.path.basename(target) for target in inside)))
+
+
+def port_figures(output):
+    """The slack of every port and check, the number of ports the session counted, and the lines it could not read."""
+    figures = {}
+    count = None
+    unread = []
+    for line in output.splitlines():
+        if line.startswith("PORTS "):
+            count = int(line.split()[1]) if re.fullmatch(r"PORTS \d+", line) else None
+            if count is None:
+                unread.append(line)
+        elif line.startswith("PORT "):
+            match = re.fullmatch(r"PORT (\S+) (input|output) (setup|hold) (none|-?\d+\.\d+)", line)
+            if not match or (match.group(1), match.group(3)) in figures:
+                unread.append(line)
+                continue
+            value = None if match.group(4) == "none" else float(match.group(4))
+            figures[(match.group(1), match.group(3))] = (match.group(2), value)
+    return figures, count, unread
+
+
+def check_ports(results, options, mode, corner):
+    section = "ports"
+    handoff = run_tool(results, section, f"OpenSTA with the hand-off SDC, {mode} {corner}", sta("timing.tcl"),
+                       timing_log(options, mode, corner), options.timeout, timing_environment(options, mode, corner))
+    project = run_tool(results, section, f"OpenSTA with the project SDC, {mode} {corner}", sta("timing.tcl"),
+                       timing_log(options, mode, corner, "project"), options.timeout,
+                       timing_environment(options, mode, corner, "project"))
+    if handoff is None or project is None:
+        return
+    sides = {"hand-off": port_figures(handoff), "project": port_figures(project)}
+    problems = []
+    for side, (figures, count, unread) in sides.items():
+        if unread:
+            problems.append(f"{len(unread)} lines of the {side} dump unread: {unread[:3]}")
+        if count is None:
+            problems.append(f"the {side} dump gives no port count")
+        elif len(figures) != 2 * count:
+            problems.append(f"the {side} dump has {len(figures)} figures for {count} ports")
+    first, second = sides["hand-off"][0], sides["project"][0]
+    for side, keys in (("hand-off", set(second) - set(first)), ("project", set(first) - set(second))):
+        if keys:
+            problems.append(f"missing in the {side} dump: {[' '.join(key) for key in sorted(keys)[:10]]}")
+    if not results.check(section, not problems and bool(first),
+                         f"{mode} {corner}: {len(first)} hand-off and {len(second)} project port figures"
+                         + (", " + "; ".join(problems) if problems else "")):
+        return
+
+    table = os.path.join(options.out, f"ports_{mode}_{corner}.csv")
+    rows = []
+    worst = None
+    beyond = []
+    single = []
+    for key in sorted(first):
+        direction, value = first[key]
+        other = second[key][1]
+        difference = None if value is None or other is None else value - other
+        if (value is None) != (other is None):
+            single.append(f"{key[0]} {key[1]} ({'hand-off' if value is not None else 'project'} only)")
+        if difference is not None:
+            if worst is None or abs(difference) > abs(worst[0]):
+                worst = (difference, key)
+            if abs(difference) > PORT_TOLERANCE:
+                beyond.append((abs(difference), f"{key[0]} {key[1]} {difference:+.3f}"))
+        rows.append([key[0], direction, key[1], "none" if value is None else f"{value:.3f}",
+                     "none" if other is None else f"{other:.3f}", "" if difference is None else f"{difference:.3f}"])
+    with open(table, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["port", "direction", "check", "handoff_ps", "project_ps", "difference_ps"])
+        writer.writerows(rows)
+
+    unconstrained = sum(first[key][1] is None and second[key][1] is None for key in first)
+    results.check(section, not single,
+                  f"{mode} {corner}: {len(first)} port figures, {unconstrained} without a constrained path under both SDCs"
+                  + (f", constrained under one only: {single[:10]}" if single else ""))
+    if worst is None:
+        results.check(section, False, f"{mode} {corner}: no port has a constrained path to compare")
+        return
+    beyond.sort(key=lambda item: (-item[0], item[1]))
+    results.check(section, not beyond,
+                  f"{mode} {corner}: hand-off less project SDC up to {worst[0]:+.3f} ps ({worst[1][0]} {worst[1][1]}), "
+                  f"allowed {PORT_TOLERANCE:.0f} ps"
+                  + (f", {len(beyond)} beyond: {', '.join(text for _, text in beyond[:12])}" if beyond else "")
+                  + f"; table {os.path.basename(table)}")
 
 
 def check_arcs(results, options, mode, corner):
@@ -344,18 +532,22 @@ def check_timing(results, options, report, mode, corner):
     section = "timing"
     environment = timing_environment(options, mode, corner)
     output = run_tool(results, section, f"OpenSTA on netlist, SPEF and SDC, {mode} {corner}", sta("timing.tcl"),
-                      os.path.join(options.out, f"timing_{mode}_{corner}.log"), options.timeout, environment)
+                      timing_log(options, mode, corner), options.timeout, environment)
     if output is None:
         return
-    for line in output.splitlines():
-        match = re.match(r"PARASITICS (\d+) unannotated drivers, (\d+) of them with loads: (.*)", line)
-        if match:
-            results.check(section, match.group(2) == "0",
-                          f"{mode} {corner}: SPEF annotates every loaded net ({match.group(1)} drivers without load "
-                          f"and without parasitics){'' if match.group(2) == '0' else ', missing: ' + match.group(3)}")
+    match = re.search(r"^PARASITICS (\d+) unannotated drivers, (\d+) of them with loads: (.*)$", output, re.M)
+    if not match:
+        results.check(section, False, f"{mode} {corner}: OpenSTA wrote no parasitics count")
+    else:
+        results.check(section, match.group(2) == "0",
+                      f"{mode} {corner}: SPEF annotates every loaded net ({match.group(1)} drivers without load "
+                      f"and without parasitics){'' if match.group(2) == '0' else ', missing: ' + match.group(3)}")
     warnings = [line for line in warnings_of(output) if "STA-1212" not in line]
     results.check(section, not warnings, f"{mode} {corner}: netlist, SPEF and SDC read with {len(warnings)} warnings"
                   + (f": {warnings[:3]}" if warnings else ""))
+    words = [line.split()[1] for line in output.splitlines() if line.split()[:1] == ["WORST"]]
+    if sorted(words) != ["hold", "setup"]:
+        results.check(section, False, f"{mode} {corner}: OpenSTA wrote worst paths for {words}, not setup and hold")
     for line in output.splitlines():
         fields = line.split()
         if fields[:1] != ["WORST"]:
@@ -421,6 +613,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--only", default=",".join(SECTIONS))
     parser.add_argument("--lef", default="", help="a LEF in place of the hand-off folder's")
+    parser.add_argument("--modes", default=",".join(MODES))
+    parser.add_argument("--corners", default=",".join(CORNERS))
     options = parser.parse_args()
     options.views = os.path.abspath(options.views)
     options.work = os.path.abspath(options.work)
@@ -428,6 +622,11 @@ def main():
     options.root = os.path.dirname(os.path.dirname(HERE))
     os.makedirs(options.out, exist_ok=True)
     sections = options.only.split(",")
+    modes = options.modes.split(",")
+    corners = options.corners.split(",")
+    if set(modes) - set(MODES) or set(corners) - set(CORNERS):
+        parser.error(f"modes are {MODES} and corners {CORNERS}")
+    timed = [(mode, corner) for mode in modes for corner in corners if corner in TIMED_CORNERS]
     results = Results(os.path.join(options.out, "results.txt"))
 
     report = None
@@ -453,28 +652,43 @@ def main():
         check_gds(results, options, reference)
     # The long sessions run side by side first, and the checks below read their output.
     sessions = []
-    if "timing" in sections:
-        for mode in ("func", "shift"):
-            for corner in ("SS", "FF"):
-                sessions.append((sta("timing.tcl"), os.path.join(options.out, f"timing_{mode}_{corner}.log"),
-                                 timing_environment(options, mode, corner)))
+    if {"timing", "ports"} & set(sections):
+        for mode, corner in timed:
+            sessions.append((sta("timing.tcl"), timing_log(options, mode, corner), timing_environment(options, mode, corner)))
+    if "ports" in sections:
+        for mode, corner in timed:
+            sessions.append((sta("timing.tcl"), timing_log(options, mode, corner, "project"),
+                             timing_environment(options, mode, corner, "project")))
     if "arcs" in sections:
-        for mode, corner in ARC_SESSIONS:
+        for mode, corner in timed:
             wrapper = os.path.join(options.out, "wrapper.v")
             write_wrapper(options.views, wrapper)
             environment = arcs_environment(options, mode, corner)
             sessions.append((sta("arcs_netlist.tcl"), os.path.join(options.out, f"arcs_netlist_{mode}_{corner}.log"), environment))
             sessions.append((sta("arcs_model.tcl"), os.path.join(options.out, f"arcs_model_{mode}_{corner}.log"), environment))
+    if "sdc" in sections:
+        for mode in modes:
+            for corner in corners:
+                if os.path.isfile(handoff_sdc(options, mode, corner)):
+                    sessions.append((sta("sdc_reads.tcl"), os.path.join(options.out, f"sdc_reads_{mode}_{corner}.log"),
+                                     sdc_reads_environment(options, mode, corner)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         for command, log, environment in sessions:
             pool.submit(start_session, command, log, options.timeout, environment)
 
+    if "sdc" in sections:
+        for mode in modes:
+            for corner in corners:
+                check_sdc_text(results, options, mode, corner)
+                check_sdc_reads(results, options, mode, corner)
     if "timing" in sections:
-        for mode in ("func", "shift"):
-            for corner in ("SS", "FF"):
-                check_timing(results, options, report, mode, corner)
+        for mode, corner in timed:
+            check_timing(results, options, report, mode, corner)
+    if "ports" in sections:
+        for mode, corner in timed:
+            check_ports(results, options, mode, corner)
     if "arcs" in sections:
-        for mode, corner in ARC_SESSIONS:
+        for mode, corner in timed:
             check_arcs(results, options, mode, corner)
 
     results.write()
