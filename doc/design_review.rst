@@ -406,3 +406,79 @@ tracks free for its 534 pins. Findings R25 to R32 came out of the review.
      - Corrected in the Power section.
      - none needed
      - done
+
+Release 1.1 and the first ECO
+-----------------------------
+
+The plans for release 1.1 and for the first functional ECO were read against
+the requirements, the specification, the interface document and the
+sign-off tool's own description. Findings R33 to R37 came out of that reading.
+All five are serious, and each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R33
+     - Committing the Verilog netlists with the views would commit a
+       netlist, which the requirements keep out of the repository together
+       with GDS, SPEF and databases.
+     - serious
+     - Only the LEF, the Liberty views, the hand-off SDCs, the pin order and
+       the scan chain report are committed (``handoff/``). Netlists, GDS,
+       SPEF and the database stay in the build folder.
+     - the ``[[rebuilt]]`` entries of ``signoff/sesia_fcp.toml``, which name
+       no netlist
+     - 15 entries, none a netlist
+   * - R34
+     - A committed view whose header names its run or commit differs from
+       every later rebuild, so the rebuilt check of a release run would fail
+       by construction.
+     - serious
+     - Each committed view names only the command that writes it. The run,
+       the commit and the checksums go into the run record and into the
+       manifest, which stays in the build folder and is not compared.
+     - the rebuilt check of the release 1.1 run
+     - see the release 1.1 run record
+   * - R35
+     - The sign-off helper exists on this machine and the worst slacks do
+       not depend on it, so a hand-off SDC that still sources it reads the
+       same figures, and a check of the figures alone cannot fail on it.
+     - serious
+     - ``make views-check`` fails on any file that a hand-off SDC reads from
+       outside the hand-off folder, and compares every port's setup and hold
+       slack per mode at SS and FF with the project's SDC, to within 1 ps.
+     - ``make views-check-negative-sdc-source`` and
+       ``views-check-negative-sdc-budget``
+     - both fail as they must, on views rebuilt from run 13's database
+   * - R36
+     - Circuit 7 owns slot 40. The port is disabled in slot 100, and a swap
+       during the disable takes effect at boundary 255 with a calendar that
+       gives circuit 7 no slot, so its close is never sent.
+     - serious
+     - The ECO's section of the specification (Closing packets at a
+       disable) says that such a close stays owed until a calendar that gives
+       the circuit a slot is active, and ``STATUS.closes_pending`` tells
+       software when every close has left.
+     - ``+test=disable_close``, with a swap during the disable and a circuit
+       without a slot at the fall
+     - not run yet
+   * - R37
+     - ``remove_fillers`` displaces fill, an added register changes the clock
+       tree, and the router also moves neighbours and clock trunks. A keep
+       list of every untouched cell, a rerouted-net bound from the patch
+       alone and repair on the patch alone would all fail on the commonest
+       ECO, since release 1.1 closed at +5.9 ps setup and 0.319 ns slew.
+     - serious
+     - The ECO's frozen table lists the displaced fill and every added
+       register under ``except`` with reasons, its rerouted-net bound comes
+       from a trial route, and threshold-voltage swaps in place are allowed
+       on any path.
+     - the ECO's frozen check and whole sign-off
+     - not run yet

@@ -1078,7 +1078,8 @@ in ``LOST_FLITS``. In the next slot that serves circuit 5 the close flit
 leaves first, then words 4 and 5 are read and discarded, and the next packet
 of circuit 5 follows with ``mac_sop``. Had words 0 to 3 been the dropped
 ones, no close would be sent and words 4 and 5 would be discarded. A close that is owed when a
-core reset or a ``CTRL.enable`` fall empties the rings is not sent.
+core reset or a ``CTRL.enable`` fall empties the rings is not sent in release 1.1. Release 1.2
+keeps it at a ``CTRL.enable`` fall (below).
 
 Let J be the ``clk_qtr`` edge that samples the jumped count. The tracker
 marks the running slot lost at J + 2, and the scheduler issues nothing from
@@ -1086,6 +1087,34 @@ that edge, so with LEAD = 5 the last flit of the running slot is on the pins
 by about J + 9. The requirement, which the testbench checks, is that no flit
 of the running slot leaves after J + 12 ``clk_core`` edges. From then on no
 flit leaves until a slot that the lock rule serves.
+
+Disabling in mid-packet (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 a ``CTRL.enable`` fall no longer drops closes. The flits of
+reads already issued still leave. Then every circuit whose packet has begun
+on the pins without its last flit, and every circuit that owed a close, sends
+one close flit as above in its own slot, whether the port is enabled again or
+not. No other flit leaves while the port is disabled. If the port is enabled
+before that slot, the close still goes first, at b+2, and the circuit's words
+follow from b+4. A close dropped at a lost boundary during the disable is owed
+again, and a core reset still clears every owed close unsent. A circuit with
+no slot in the active calendar keeps its close until a calendar that gives it
+a slot is active, a swap during the disable included.
+
+``STATUS.closes_pending`` is 1 from the fall until the last owed close has
+left. Software waits for it to read 0 before it swaps the calendar, writes
+``RING`` or ``CONFIG``, or hands the port over, and if it stays at 1 it gives
+every circuit that owes a close a slot or applies a core reset. For a locked
+tracker and a circuit that keeps its slot, the close leaves within 4L x G + 9
+core cycles of the fall, where G is the largest distance in slots between the
+circuit's slots (256 with one slot an epoch). The timing of each step is in
+Sesia-FCP specification, section Closing packets at a disable.
+
+For example, circuit 9 owns slot 40 and is three flits into a six-word packet
+when software clears ``CTRL.enable`` in slot 100. Its flits already issued
+leave, and in slot 40 of the next epoch a close flit with ``mac_eop`` and
+``mac_error`` ends the packet, so the MAC never waits for the rest.
 
 
 AXI4-Lite slave
@@ -1158,7 +1187,7 @@ Registers
      - RO
      - [0] active calendar (0 = A, 1 = B). [1] swap_pending. [2]
        tracker_locked. [3] phase_locked. [4] traffic_ready (``noc_ready`` may
-       be 1).
+       be 1). [5] closes_pending, release 1.2 only (0 in release 1.1).
      - 0
    * - 0x000C
      - ``CONFIG``

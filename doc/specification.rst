@@ -617,7 +617,78 @@ weakness of the design. The MAC cannot see ``CTRL.enable``, so it cannot tell
 such a cut from a packet that is merely waiting for its circuit's next slot.
 Software must therefore let the circuits drain before it clears
 ``CTRL.enable``, or the MAC must treat the disable like a core reset and end
-every packet in flight.
+every packet in flight. Release 1.2 mends this, as the next section
+describes, and the text above stays the rule for release 1.1.
+
+Closing packets at a disable (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a functional ECO on release 1.1's layout. In it, a
+``CTRL.enable`` fall ends every packet that has begun on the ``mac_`` pins,
+and a close that is owed is kept and sent.
+
+When the core sees ``CTRL.enable`` fall (edge F, the first core edge at which
+the enable is 0 and its core copy still 1), the reads already issued finish
+as before, and their flits leave or are dropped at a lost boundary. No read
+is issued while the port is disabled. A read issued at F has its second flit
+in the egress flit register in the cycle that starts at F+5, so the flags are
+final from F+6. At edge F+7, the end of the drain, every circuit whose last
+flit on the pins did not end its packet (``open`` set) is marked as owing a
+close, and ``open`` and ``broken`` are cleared. A close that was owed before
+the fall stays owed. The drain runs to its end even when the port is enabled
+again meanwhile.
+
+A circuit that owes a close gets one close flit in its own slot, whether the
+port is enabled or not. It is the flit of section Cut packets
+(``mac_valid``, ``mac_eop`` and ``mac_error`` = 1, ``mac_sop`` = 0,
+``mac_bytes`` and ``mac_flit`` 0), it takes no token and no entry, and it goes
+at the first issue edge of a slot of that circuit after the close became
+owed. Usually that is the first issue of the circuit's next slot, at b-3, and
+the flit is on the pins at b+2. When the drain ends while the circuit's own
+slot is still running and the slot has an issue edge left, the close goes at
+that edge. While the port is disabled no other flit leaves. When the port is
+enabled again before the circuit's slot, the close still goes first and the
+circuit's words follow from b+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event while a close is owed
+     - What becomes of the close
+   * - time-base jump, or ``qtr_rst_n``, with the close in flight
+     - dropped at the lost boundary and owed again, sent in the circuit's
+       first slot served after the relock
+   * - ``core_rst_n`` or the chip reset
+     - cleared and not sent, as in release 1.1
+   * - the active calendar gives the circuit no served slot
+     - stays owed until a calendar that gives it one is active
+   * - calendar swap (interface document, Calendar swap)
+     - the swap takes effect as usual, and the close follows the new calendar
+
+``STATUS.closes_pending`` (bit 5) is 1 from edge F while the drain runs,
+while any close is owed and while a close flit is between its issue and the
+flit register, and 0 otherwise. The last close flit is on the pins one cycle
+after the bit falls. Software clears ``CTRL.enable`` and waits for
+``closes_pending`` = 0 before it swaps the calendar, writes ``RING`` or
+``CONFIG``, or hands the port over. If the bit stays 1, a circuit that owes a
+close has no slot in the active calendar, or the tracker is unlocked. Software
+then swaps in a calendar that gives every such circuit a slot, or applies a
+core reset, which drops the closes as in release 1.1.
+
+For a locked tracker and a circuit that keeps a slot in the active calendar,
+the close is on the pins at most 7 + 4L x G + 2 core cycles after edge F,
+where 4L is the slot length in core cycles and G the largest distance in
+slots from one of the circuit's slots to its next (256 with one slot an
+epoch). The worst case is a drain that ends just after the circuit's last
+issue edge in a running slot. At the reset ``slot_shift`` of 4 (64 core cycles
+a slot) and one slot an epoch, that is 16,393 core cycles, within 257 slot
+boundaries of the fall.
+
+The MAC sees every packet that began on its pins end before the circuit's
+next ``mac_sop``, either with its own last flit or with a close flit, so it
+no longer needs to treat a disable like a core reset. Only a core reset still
+cuts a packet without a mark.
 
 
 Floorplan
