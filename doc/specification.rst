@@ -642,11 +642,14 @@ A circuit that owes a close gets one close flit in its own slot, whether the
 port is enabled or not. It is the flit of section Cut packets
 (``mac_valid``, ``mac_eop`` and ``mac_error`` = 1, ``mac_sop`` = 0,
 ``mac_bytes`` and ``mac_flit`` 0), it takes no token and no entry, and it goes
-at the first issue edge of a slot of that circuit after the close became
-owed. Usually that is the first issue of the circuit's next slot, at b-3, and
-the flit is on the pins at b+2. When the drain ends while the circuit's own
-slot is still running and the slot has an issue edge left, the close goes at
-that edge. While the port is disabled no other flit leaves. When the port is
+at the first issue edge of a slot of that circuit that comes at least two
+cycles after the close became owed, because the scheduler registers the
+decision a cycle ahead. Usually that is the first issue of the circuit's next
+slot, at b-3, and the flit is on the pins at b+2. When the drain ends while
+the circuit's own slot is still running and the slot has an issue edge left
+from F+9 on, the close goes at that edge. Reads of a cut packet that are in
+flight at the fall are still discarded, so no flit without a ``mac_sop``
+before it reaches the pins. While the port is disabled no other flit leaves. When the port is
 enabled again before the circuit's slot, the close still goes first and the
 circuit's words follow from b+4.
 
