@@ -468,7 +468,8 @@ All five are serious, and each is fixed in the plan.
        software when every close has left.
      - ``+test=disable_close``, with a swap during the disable and a circuit
        without a slot at the fall
-     - not run yet
+     - fails on release 1.1's RTL and passes on the patched RTL
+       (``eco/tb.patch`` with and without ``eco/rtl.patch``)
    * - R37
      - ``remove_fillers`` displaces fill, an added register changes the clock
        tree, and the router also moves neighbours and clock trunks. A keep

@@ -1062,9 +1062,12 @@ end of each test. In every test it also checks ``noc_ready`` around each
 credit clear (see ``clear_waiting`` below), and it watches the framing as the
 MAC sees it. Every packet must begin with ``mac_sop`` and end with
 ``mac_eop``, and the model decides which packets must end with
-``mac_error``. Packets left open on the pins by a ``CTRL.enable`` fall
-(section Disabling the port in mid-packet) are counted and reported, not
-failed.
+``mac_error``. In release 1.1, packets left open on the pins by a
+``CTRL.enable`` fall (section Disabling the port in mid-packet) are counted
+and reported, not failed. Release 1.2's bench (``eco/tb.patch``) fails them,
+and fails a close that is not owed, comes twice, leaves outside its
+circuit's slot or later than the bound of section Closing packets at a
+disable.
 
 The bench has twelve runs, listed in ``design.json``. A run may carry two
 tests (``+test=a,b``), which follow one another in one simulation, each from
