@@ -487,37 +487,49 @@ sequencing).
 Hand-off views
 --------------
 
-``make views`` writes every view from the final routed database into one
-folder, ``build/flow/views`` by default. ``VIEWS_DB`` and ``VIEWS_DIR`` name
-another database and folder, and ``VIEWS_RUN`` names the run in the
-manifest. Logs and work files go to ``VIEWS_DIR-work``. The Liberty views are
-written one corner and one mode to an OpenROAD session, because with several
-corners loaded a fast view takes the slow clock-to-output and hides hold
-misses at the chip level. They are written from the mode's SDC up to its port
-budgets and without ``set_driving_cell``, because ``write_timing_model`` would
-count the clock port's driving cell into every arc. Each output's 10 fF load is
-put on its pin node in a copy of the parasitics before the model is written,
-and taken off the pin's capacitance afterwards. ``write_timing_model`` sets
-port loads aside and adds them through the driver's table alone, which leaves
-out the delay that the load adds in the wire to the pin (11.9 ps on
-``mac_flit[17]`` at FF in run 12). At the load budget the output setup arcs
-then agree with the netlist's timing (within 0.7 ps on a func FF model written
-from run 12's views); above it the slope still comes from the driver's table.
+The views that chip integration reads are committed in ``handoff/``: the LEF
+abstract, a timing model and a plain SDC for each mode and corner, the pin
+order and the scan chain report. ``make views`` writes them, with the
+netlists, the parasitics, the GDS and a copy of the database, from the final
+routed database into ``build/flow/views``, and sign-off's rebuilt check
+compares the committed files with the ones just written. ``make signoff``
+writes the views before it runs the sign-off command, so a release run
+compares them every time. After a change that moves them, ``make handoff``
+copies the new ones into ``handoff/``. Netlists, GDS, SPEF and the database
+stay build products. ``VIEWS_DB`` and ``VIEWS_DIR`` name another database and
+folder, logs and work files go to ``VIEWS_DIR-work``, and ``manifest.json``
+in the build folder gives the run, the commit, the database's checksum and
+each file's size and SHA-256. The committed files name only the command that
+writes them, so a rebuild of a later commit can equal them.
+
+The Liberty views are written one corner and one mode to an OpenROAD
+session, because with several corners loaded a fast view takes the slow
+clock-to-output and hides hold misses at the chip level. They are written
+from the mode's SDC up to its port budgets and without ``set_driving_cell``,
+because ``write_timing_model`` would count the clock port's driving cell
+into every arc. Each output's 10 fF load is put on its pin node in a copy of
+the parasitics before the model is written, and taken off the pin's
+capacitance afterwards. ``write_timing_model`` sets port loads aside and adds
+them through the driver's table alone, which leaves out the delay that the
+load adds in the wire to the pin (11.9 ps on ``mac_flit[17]`` at FF in run
+12). At the load budget the output setup arcs then agree with the netlist's
+timing; above it the slope still comes from the driver's table.
+
+The project's SDCs take their port budgets from the sign-off tool's helper
+``at_mean_arrival``, which picks, on the layout it is read with, the register
+nearest each clock's mean arrival as the budgets' reference pin. The hand-off
+SDCs are the same constraints in plain SDC. The common part stands in each
+file, and each reference pin is written out as the helper picks it at that
+corner, so each corner has its own file and no file reads another. On run
+13's layout every port's worst setup and hold slack read with them in plain
+OpenSTA equalled the project SDCs' at SS and came within 0.17 ps at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
-   * - File
+   * - File in ``handoff/``
      - Contents and use
-   * - ``manifest.json``
-     - every file of the folder with its generator, its source, its size and
-       SHA-256, with the run, the commit and the database's checksum
-   * - ``sesia_fcp.odb``
-     - the routed database itself, for OpenROAD
-   * - ``sesia_fcp.gds``
-     - the layout, merged at the chip's stream-out. The fakeram cells in it
-       are empty, because the kit has no layout for them.
    * - ``sesia_fcp.lef``
      - abstract from ``write_abstract_lef -bloat_occupied_layers``, read
        after the kit's technology LEF. It has every pin on its layer, the
@@ -529,24 +541,36 @@ from run 12's views); above it the slope still comes from the driver's table.
        a session and use a propagated clock.
    * - ``sesia_fcp_shift_ss.lib``, ``_tt``, ``_ff``
      - timing model in the ``shift`` mode, every arc on ``scan_clk``
+   * - ``sesia_fcp_func_ss.sdc``, ``_tt``, ``_ff``, and the same for ``shift``
+     - the block's constraints for flat timing with the netlist and SPEF,
+       one file for each mode and corner
+   * - ``sesia_fcp_pins.csv``
+     - edge, layer, order and offset of every pin (section Pin order)
+   * - ``scan_chains.rpt``
+     - length, inversion and end registers of every scan chain
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Build product in ``build/flow/views``
+     - Contents and use
+   * - ``sesia_fcp.odb``
+     - the routed database itself, for OpenROAD
+   * - ``sesia_fcp.gds``
+     - the layout, merged at the chip's stream-out. The fakeram cells in it
+       are empty, because the kit has no layout for them.
    * - ``sesia_fcp.v``
      - netlist without supply pins and without fill, tap and decap cells,
        for timing and simulation
    * - ``sesia_fcp.pg.v``
      - the same netlist with the supply pins connected
    * - ``sesia_fcp_ss.spef``, ``_tt``, ``_ff``
-     - parasitics of the routed block for flat timing. They are sign-off's
-       own extraction when it is newer than the database, else OpenROAD's
-       with the platform rules, and the manifest says which. Either holds
-       one RC corner, so the three files carry the same values.
-   * - ``constraints/sesia_fcp_func.sdc``, ``_shift.sdc``, ``_common.sdc``
-     - the block's constraints. Read them from the hand-off folder, since
-       each mode sources the common file by that path. They also source the
-       sign-off tools' ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
-   * - ``sesia_fcp_pins.csv``
-     - edge, layer, order and offset of every pin (section Pin order)
-   * - ``scan_chains.rpt``
-     - length, inversion and end registers of every scan chain
+     - parasitics of the routed block for flat timing, from OpenROAD's
+       extraction with the platform rules and the via resistances that
+       sign-off's extraction sets. The rules hold one RC corner, so the
+       three files carry the same values, and they equal sign-off's own
+       parasitics but for the header date (run 13).
 
 Read-back
 ~~~~~~~~~
@@ -555,63 +579,43 @@ Read-back
 writes ``results.txt`` in ``VIEWS_DIR-work/check``. It fails on a missing
 file, a tool that stops or times out, and every mismatch below.
 
-* The manifest lists exactly the files of the folder, with matching checksums.
+* The manifest lists exactly the files of the folder, with matching
+  checksums, and each SPEF is the views' own extraction.
 * OpenROAD reads the LEF over the kit's technology LEF without warnings, and
   its size, pins, layers, shapes and supply pins equal the database's.
 * OpenSTA reads each Liberty view without warnings, and its ports equal the
   database's.
-* OpenSTA reads the netlist, the SPEF and the SDC at SS and at FF in each
-  mode, one corner a session, and finds sign-off's worst setup and hold
+* No hand-off SDC reads a file outside the hand-off folder. Every line is
+  searched for commands and paths that would, and each SDC is read in plain
+  OpenSTA with every file that it touches recorded.
+* OpenSTA reads the netlist, the SPEF and the hand-off SDC at SS and at FF in
+  each mode, one corner a session, and finds sign-off's worst setup and hold
   slack within 5 ps. Every loaded net must have parasitics.
+* The worst setup and hold slack at every port, read with the hand-off SDC
+  and with the project's SDC in the same way, agree within 1 ps, and both
+  leave the same ports unconstrained.
 * The setup and hold slack of every data port, against an ideal clock edge
   at the clock pin, is taken once from the netlist on its own clocks and
   once from the Liberty view in a wrapper. They must agree within 10 ps.
 * KLayout reads the GDS, with one top cell inside the die.
 * ``doc/pin_order.rst`` must be the table of the database.
 
-``make views-check-negative`` removes ``mac_flit[7]`` from a copy of the
-LEF (``tests/cases/lef_drop_pin.py``), and the check must fail on that pin.
+Three cases must fail. ``make views-check-negative`` removes ``mac_flit[7]``
+from a copy of the LEF (``tests/cases/lef_drop_pin.py``).
+``views-check-negative-sdc-source`` sources the sign-off helper again at the
+top of the func SS hand-off SDC (``tests/cases/sdc_source_helper.py``). The
+helper does not move a single slack, so only the search for outside files can
+catch it, and it does. ``views-check-negative-sdc-budget`` raises the
+``mac_*`` output budget from 500 to 520 ps in the same file
+(``tests/cases/sdc_change_budget.py``), and the port comparison fails on those
+ports.
 
-The results for run 7 follow. They were taken on a copy of the run 7
-database and sign-off's parasitics, with the views of this section.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - Worst slack (ps)
-     - Sign-off, run 7
-     - Read-back
-     - Path
-   * - setup, ``func``, SS
-     - -178.5
-     - -178.4
-     - ``u_pacing/slot_select[30]`` to ``u_queue_manager/head_next[1]``
-   * - hold, ``func``, SS
-     - -33.7
-     - -33.7
-     - ``u_regs/g_circuit[6].size[7]`` to the SI pin of ``g_circuit[11].size[7]``
-   * - setup, ``func``, FF
-     - 255.5
-     - 255.5
-     - ``u_pacing/slot_select[30]`` to ``u_queue_manager/head_next[0]``
-   * - hold, ``func``, FF
-     - -72.0
-     - -72.0
-     - ``u_regs/g_circuit[36].size[0]`` to the SI pin of ``g_circuit[11].size[0]``
-   * - setup, ``shift``, SS
-     - 4,517.9
-     - 4,517.9
-     - ``scan_lockup_15_0`` to ``u_qtr_reset_sync/second_stage``
-   * - hold, ``shift``, FF
-     - -72.0
-     - -72.0
-     - as ``func`` at FF
-
-The port slacks of the Liberty views differ from the netlist's by at most the
-figures below (model less netlist, over every timed port, in ps). A positive
-figure means the model is optimistic. The four ``axi_rdata`` bits of section
-Known weaknesses are left out and listed in ``results.txt``.
+On release 1.1's views (run 14, read by the check of commit ce0e4be), 169
+items passed and none failed. The worst slacks read back equal sign-off's
+(func SS setup +5.9 ps and hold +14.0 ps, func FF hold +8.9 ps, shift SS
+setup +4,376.5 ps). Over 2,002 port figures in each mode and corner, the
+hand-off SDCs read as follows against the project's SDCs (hand-off less
+project, in ps).
 
 .. list-table::
    :header-rows: 1
@@ -622,33 +626,59 @@ Known weaknesses are left out and listed in ``results.txt``.
      - ``func`` FF
      - ``shift`` SS
      - ``shift`` FF
-   * - input setup
-     - +3.1
-     - +3.4
-     - 0.0
-     - 0.0
-   * - input hold
-     - -5.0
-     - -3.5
-     - -0.1
-     - 0.0
-   * - output setup
-     - +6.2
-     - +8.6
-     - +6.2
-     - +8.6
-   * - output hold
-     - +34.8
-     - +18.2
-     - +31.6
-     - +14.8
+   * - worst port difference
+     - 0.000
+     - -0.172
+     - 0.000
+     - 0.000
+   * - ports without a constrained path under both
+     - 41
+     - 41
+     - 38
+     - 38
 
-In ``shift`` every register is on ``scan_clk``, which enters at its own pin,
-so the inputs agree exactly there. The few ps of the ``func`` inputs are the
-difference between the matched delay and the divider flop. Output hold is not
-judged, for the reason given under Known weaknesses. In all, 124 items
-passed and none failed, and both failing cases failed as they must.
+The models' port slacks agree with the netlist's within the 10 ps allowed,
+for example up to -2.9 ps on the ingress inputs' setup at func SS and 0.0 ps
+on the egress outputs' setup at both corners. Output hold is not judged, for
+the reason given under Known weaknesses, and reads up to about 15 ps
+optimistic in the model.
 
+Release 1.1
+-----------
+
+Release 1.1 (tag ``v1.1``) is the signed-off block as chip integration takes
+it, rebuilt from one commit with an empty build folder and passing the
+sign-off's release bars (``runs/r14_release_1_1.rst``). Its margins, as signed
+off, are what the top may rely on and no more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Limit
+   * - setup at SS, ``func``
+     - +5.9 ps
+     - 0
+   * - hold at FF, ``func`` and ``shift``
+     - +8.9 ps and +9.2 ps
+     - 0, with 10 ps uncertainty
+   * - hold at SS, ``func`` and ``shift``
+     - +14.0 ps and +15.6 ps
+     - 0, with 10 ps uncertainty
+   * - worst signal slew, at SS
+     - 0.319 ns
+     - 0.32 ns
+   * - clock-pin slew at TT
+     - 49.7 ps
+     - 60 ps
+
+The setup margin at SS and the slew margin are both thin, so the top must
+not add load to the block's outputs beyond the 10 fF of the port budgets, nor
+drive its inputs more weakly than a ``BUFx4``. Hold at the block's ports
+belongs in the top's flat timing, since 8.9 ps at FF leaves little for the
+top's own clock skew.
 
 Known weaknesses
 ----------------
@@ -658,6 +688,8 @@ The design has these weaknesses at its boundary.
 * Clearing ``CTRL.enable`` cuts a packet that is partly on the ``mac_`` pins
   without ``mac_eop`` or ``mac_error``, and the MAC cannot see the bit
   (Sesia-FCP specification, section Disabling the port in mid-packet).
+  Software must let the circuits drain before it clears the bit, or the MAC
+  must treat the disable like a core reset. Release 1.2 mends this.
 * A core reset cuts packets on the ``mac_`` pins in the same way.
 * The divider has no reset, so the divided clocks are unknown until the first
   sync pulse, and scan shift leaves the divider and its lock in an unknown
@@ -665,6 +697,11 @@ The design has these weaknesses at its boundary.
 * The first sync pulse after a chip reset may shorten one divided cycle. The
   block stays in reset until then, so a chip must not expect ``noc_ready`` or
   the AXI ready signals before that pulse.
+* Two mutants of the bench's mutation run survive, a ring tail loaded while
+  in reset or disabled (``fcp_queue_manager``) and the half reset left out of
+  a staged clear (``fcp_backlog``). Both are argued to be invisible at the
+  pins in functional mode (Sesia-FCP specification, section Verification), and
+  neither argument is a proof.
 
 The views have these limits.
 
@@ -672,45 +709,19 @@ The views have these limits.
   fakeram macros, which only have a typical view, are not in its arcs, and a
   chip derate does not reach the setup and hold values.
 * The model keeps one clock-to-output delay, the latest, and uses it for
-  hold too. Its output hold slack is optimistic by up to 35 ps at SS and
-  18 ps at FF in run 7, so hold at the MAC and at the network's inputs
-  must be checked in flat timing with the netlist and SPEF, or with that
-  margin.
-* In run 7 ``axi_rdata[26]`` to ``axi_rdata[28]`` and ``axi_rdata[30]`` are
-  buffered inside the block from the net of ``axi_rdata[25]``, so a load on
-  ``axi_rdata[25]`` slows them, which no timing model can show. At 10 fF
-  the run 7 model is 60 ps fast on them at SS.
+  hold too, so its output hold slack is optimistic (by up to 35 ps at SS and
+  18 ps at FF when measured on run 7's views). Hold at the MAC and at the
+  network's inputs must be checked in flat timing with the netlist and SPEF,
+  or with that margin.
 * Setup and hold arcs are scalars, taken with ideal input edges, so the slew
   of the chip's driver is not in them.
 * ``axi_wstrb[3:0]`` and ``axi_wdata`` bits 21 and 24 to 30 reach no
   register, and ``axi_rdata[24]``, ``axi_rdata[29]`` and
   ``noc_credit_circuit[6]`` are tied to 0 at ``CIRCUITS`` = 39, so these
   ports have no arcs.
-* The SDCs need ``/opt/signoff/sdc.tcl``, and read in plain OpenSTA that
-  helper also counts the macros' clock pins into the mean arrival. The
-  worst slacks above are between registers and do not depend on it.
-* Run 11 (release 1.0) does not sign off. Hold misses by 2.2 ps at FF on
-  four clk_half to clk_core endpoints in ``u_ingress`` and by 12.2 ps at SS
-  in shift mode from ``axi_bready``; three clock pins of one clk_core leaf
-  see 64.0 ps of slew at TT (limit 60); 57 loads of one buffered net and the
-  input of the test_mode tree see up to 0.364 ns of slew at SS (limit
-  0.32). The top must not rely on the block's hold margin at FF.
-* Run 12, after release 1.0 and not released, mends those four misses but
-  misses hold on the ``scan_in`` ports' paths to the first register of their
-  chains, by up to 13.6 ps at SS and 6.7 ps at FF in both modes, and slew at
-  SS on the drivers of ``mac_flit[10]``, ``[11]``, ``[21]`` and ``[29]``
-  (up to 0.345 ns). A top that drives ``scan_in`` from registers near the
-  pins needs hold margin there (``runs/r12_closure_run.rst``). In its views
-  the egress outputs' setup slack is up to 11.9 ps larger in the model than
-  in the netlist's timing at FF (2 items over the 10 ps allowed), so the
-  model is optimistic there.
-* In run 11's views, the egress outputs' (``mac_flit``) setup slack is up to
-  15.9 ps larger in the model than in the netlist's own timing at FF (11.1 ps
-  at SS), above the 10 ps that the views check allows.
-* Run 13 signs off (SIGNOFF PASS, ``runs/r13_signoff_run.rst``) with hold at
-  least +8.9 ps at FF and +14.0 ps at SS in both modes, the ``scan_in`` paths
-  included, and slew at most 0.319 ns at SS. Its views read back with 124
-  items passing and none failing, since the models now carry the outputs'
-  load in the wire to the pin.
-* The remarks above on ``axi_rdata`` buffering and the 60 ps figure were
-  measured on run 7's views, and were not measured again on run 11's.
+* Each hand-off SDC holds the reference pins of one corner. Read at another
+  corner, it shifts each port budget by the difference between its register's
+  latency and the mean there, which was not measured.
+
+The history of the runs before release 1.1, with the misses of release 1.0
+(run 11) and of run 12, is in ``runs/``.

@@ -164,3 +164,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 59.4% final
      - 58,712 placed, 4,022 hold buffers
      - r13_signoff_run.rst
+   * - 14
+     - release 1.1: clean clone of 4c03fbb with the lock beside it, flow of run 13, views written before sign-off
+     - whole sign-off, SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+     - +5.9 (sign-off, SS)
+     - 0
+     - +8.9 ps at FF (func), +9.2 at FF (shift)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 59.4% final
+     - 58,712 placed, 4,022 hold buffers
+     - r14_release_1_1.rst
