@@ -445,7 +445,7 @@ All five are serious, and each is fixed in the plan.
        the commit and the checksums go into the run record and into the
        manifest, which stays in the build folder and is not compared.
      - the rebuilt check of the release 1.1 run
-     - see the release 1.1 run record
+     - pass, 15 of 15, in ``make signoff`` and in ``--release`` (run 14)
    * - R35
      - The sign-off helper exists on this machine and the worst slacks do
        not depend on it, so a hand-off SDC that still sources it reads the

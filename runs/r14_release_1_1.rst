@@ -37,7 +37,22 @@ its own checks, which read only the flow's databases and sign-off's parasitics. 
 script would have started the same command after ``make signoff``; that second start was
 stopped after 3 s, so only this one counts::
 
-@@RELEASE_TAIL@@
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      15 of 15 items passed, 2 s
+    PASS  electrical   13 of 13 items passed, 428 s
+    PASS  slack        36 of 36 items passed, 433 s
+    PASS  clocks       16 of 16 items passed, 1536 s
+    PASS  mutants      2 of 2 items passed, 3111 s
+    PASS  gatesim      24 of 24 items passed, 3518 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sesia_fcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release run took 59 min (21:20:24 to 22:19:17 UTC, 3,533 s, beside the own checks and the
+views check). Its ``record`` check compared the run's figures with ``runs/signoff.csv`` and
+passed 18 of 18, and nothing was open or pending.
 
 The project's own checks inside ``make signoff``: 13 passed, 0 failed (floorplan placed and final with its negative case, SLVT share and its negative case, clock skew and its negative case, scan shift on the stitched and final netlists with both negative cases, four-state with its negative case), and ``make signoff`` returned 0.
 

@@ -22,7 +22,8 @@ commit in a clean checkout with an empty build folder and the lock beside it (ru
 `runs/r14_release_1_1.rst`): `make signoff` gave **SIGNOFF PASS** (29 passed, lock and
 rebuilt among them; frozen, antenna, levels, faults and record not applicable) with the
 project's own checks passing 13 of 13,
-and `signoff run signoff/sesia_fcp.toml --release` on the same build gave **SIGNOFF PASS**.
+and `signoff run signoff/sesia_fcp.toml --release` on the same build gave **SIGNOFF PASS** (30
+passed, record among them; frozen, antenna, levels and faults not applicable).
 Every figure below comes from that run. The RTL is frozen at bd5c44f, and `signoff/pending`
 is empty.
 
