@@ -153,10 +153,17 @@ SHIFT_BC, CHECK) run with ``FLOW_BUILD`` in an ECO folder that holds the routed 
 ``route.odb``. Swaps keep every footprint and wire, so the placement is kept.
 
 Detailed routing. ``eco1-detail`` runs ``detailed_route`` on the global-route database with the
-old wires in place, and compares every net's routing in the DEF with the start's. It needs
-about 17 GB at 8 threads on this block and must wait until no other detailed route runs. If it
-stops with DRT-1231 on nets that the patch did not touch, those nets lose their wires too and it
-runs again.
+old wires in place, and compares every net's routing in the DEF with the start's. On run 13's
+database it did not finish. The router sweeps the whole die in every pass, about 30 minutes a
+pass at 4 threads and 21 GB, and found 2,675 markers after the first pass and 403 after the
+second (run 13's own routing: 26,335 and 5,616, then ten more passes to 0). Twice it stopped on
+a pin without an access point (DRT-1231), on nets that the patch did not touch:
+``u_regs/g_circuit[23].base[4]`` SE after 12 minutes, and ``u_regs/g_circuit[25].base[6]`` D
+in the third pass of the second attempt. The target takes such a pin's net out with the patch's
+and tries again, up to three times, but a whole trial can take three to four hours. The trial
+was stopped there, so no count of rerouted nets exists yet. A detailed route that keeps the
+old wires as fixed shapes (the nets the patch left alone made special, in a scratch session
+from the DEF) would confine the router to the 901 touched nets.
 
 Fill and GDS. ``filler_placement`` with the flow's fill cells fills the sites left free, and
 ``global_connect`` (with the held cells opened, as in ``flow/finish.tcl``) joins the new cells'
