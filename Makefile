@@ -200,6 +200,7 @@ gds: $(FLOW_BUILD)/6_final.gds
 VIEWS_DB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS_GDS ?= $(basename $(VIEWS_DB)).gds
 VIEWS_SCAN_REPORT ?= $(dir $(VIEWS_DB))reports/scan_chains.rpt
+VIEWS_SCAN_SOURCE ?= the scan stitching stage (flow/stitch.tcl)
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_WORK ?= $(VIEWS_DIR)-work
 VIEWS_SIGNOFF_REPORT ?= build/signoff/report.json
@@ -243,7 +244,7 @@ $(VIEWS_DIR)/sesia_fcp.gds: $(VIEWS_GDS) $(VIEWS_DB)
 
 $(VIEWS_DIR)/scan_chains.rpt: $(VIEWS_SCAN_REPORT)
 	@mkdir -p $(@D)
-	{ echo "# Scan chains of sesia_fcp, written by the scan stitching stage (flow/stitch.tcl), copied by 'make views'"; cat $<; } > $@
+	{ echo "# Scan chains of sesia_fcp, written by $(VIEWS_SCAN_SOURCE), copied by 'make views'"; cat $<; } > $@
 
 $(VIEWS_DIR)/sesia_fcp.lef $(VIEWS_DIR)/sesia_fcp.v $(VIEWS_DIR)/sesia_fcp.pg.v &: $(VIEWS_DB) flow/views.tcl
 	@mkdir -p $(VIEWS_WORK)
@@ -443,8 +444,10 @@ early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/place.odb --out build/signoff-early
 
 # Four-state reset check in Icarus
-FOUR_STATE_SIM = build/four_state/sim
-RTL_LIST = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FOUR_STATE_DIR ?= build/four_state
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_SIM = $(FOUR_STATE_DIR)/sim
+RTL_LIST = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FOUR_STATE_DESIGN)'))['files']))")
 
 $(FOUR_STATE_SIM): FORCE
 	@mkdir -p $(@D)
@@ -452,27 +455,37 @@ $(FOUR_STATE_SIM): FORCE
 
 .PHONY: four-state
 four-state: $(FOUR_STATE_SIM)
-	vvp -n $(FOUR_STATE_SIM) | tee build/four_state/run.log
-	@grep -q '^FOUR-STATE PASS' build/four_state/run.log
+	vvp -n $(FOUR_STATE_SIM) | tee $(FOUR_STATE_DIR)/run.log
+	@grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/run.log
 
 # Without the sync pulse the dividers stay unknown, so the check must fail
 .PHONY: four-state-negative
 four-state-negative: $(FOUR_STATE_SIM)
-	vvp -n $(FOUR_STATE_SIM) +skip_sync | tee build/four_state/negative.log
-	@grep -q '^FOUR-STATE FAIL' build/four_state/negative.log
+	vvp -n $(FOUR_STATE_SIM) +skip_sync | tee $(FOUR_STATE_DIR)/negative.log
+	@grep -q '^FOUR-STATE FAIL' $(FOUR_STATE_DIR)/negative.log
 
 .PHONY: model
 model:
 	$(MAKE) -C model
 
-# Whole sign-off from the final database, then the project's own checks on
-# the same data. The verdict of the command is kept and every own check runs.
+# Whole sign-off of both configurations: release 1.1's from the flow's final
+# database, then the project's own checks on the same data; beside it, the
+# first ECO's stages on that database, its views, its sign-off and its own
+# checks (eco1-signoff, log in build/eco1-signoff.log). The verdicts of the
+# command are kept and every own check runs. SIGNOFF_ARGS = --release gives
+# the release bars to both sign-off runs.
+SIGNOFF_ARGS ?= --record
+
 .PHONY: signoff
 signoff: gds
 	@status=0; $(MAKE) --no-print-directory -j $(VIEWS_JOBS) views || status=1; \
-	  $(SIGNOFF) --record --out build/signoff -j $(ROUTE_CORES) || status=$$?; \
+	  $(MAKE) --no-print-directory eco1-signoff > build/eco1-signoff.log 2>&1 & eco=$$!; \
+	  $(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff -j $(ROUTE_CORES) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CLOCK_SKEW_SPEF_SS=build/signoff/parasitics/SS.spef \
-	    CLOCK_SKEW_SPEF_FF=build/signoff/parasitics/FF.spef || status=1; exit $$status
+	    CLOCK_SKEW_SPEF_FF=build/signoff/parasitics/FF.spef || status=1; \
+	  wait $$eco || status=1; \
+	  echo "== first ECO (build/eco1-signoff.log)"; grep -E "^SIGNOFF |passed, .* failed|^eco1|Error" build/eco1-signoff.log; \
+	  exit $$status
 
 OWN_CHECK_STEPS = check-floorplan check-floorplan-final check-floorplan-negative \
   check-vt-share check-vt-share-negative \
@@ -495,16 +508,18 @@ check-scan-shift-final:
 # Continuous integration: every step runs, and the summary line counts them.
 # The sign-off of the sources and the flow steps share nothing, so the two
 # lists run side by side, each in its own order.
-CI_SOURCE_STEPS = verify four-state four-state-negative
+CI_SOURCE_STEPS = verify four-state four-state-negative eco-bench
 CI_FLOW_STEPS = place check-floorplan check-floorplan-negative \
   check-vt-share-placed check-vt-share-placed-negative early
 
+# $(1) steps, $(2) name of the count; optional $(3) make command for each
+# step, and $(4) prefix of the steps' logs
 define run_steps
 	@passed=0; failed=0; \
 	for step in $(1); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then passed=$$((passed + 1)); echo "== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; tail -n 30 $(CI_LOGS)/$$step.log; fi; \
+	  echo "== $$step"; log=$(CI_LOGS)/$(4)$$step.log; \
+	  if $(if $(3),$(3),$(MAKE) --no-print-directory) $$step > $$log 2>&1; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; tail -n 30 $$log; fi; \
 	done; \
 	echo "$$passed $$failed" > $(CI_LOGS)/$(2).count
 endef

@@ -5,7 +5,7 @@
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF = signoff run signoff/sesia_fcp_eco1.toml -D eco_src=$(ECO_SRC)
+ECO_SIGNOFF = signoff run signoff/sesia_fcp_eco1.toml -D eco_build=$(ECO_BUILD) -D eco_src=$(ECO_SRC) -D start_db=$(ECO_START_DB)
 
 $(ECO_SRC)/design.json: design.json $(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES) $(wildcard eco/bench_runs.json) \
     eco/eco.mk eco/design_paths.py
@@ -120,25 +120,25 @@ eco1-check: $(ECO_FLOW)/reports/eco1_check.rpt
 # the patch touched are taken out of the start's SPEF and get their
 # parasitics from the global routes. The WC func session keeps its database
 # with the global routes.
-ECO_START_PARASITICS ?= $(dir $(ECO_START_DB))../signoff/parasitics
+# The start's parasitics are its views' SPEFs (make views), which equal
+# sign-off's, so the ECO need not wait for the start's sign-off run.
+ECO_START_SPEF_SS ?= $(dir $(ECO_START_DB))views/sesia_fcp_ss.spef
+ECO_START_SPEF_FF ?= $(dir $(ECO_START_DB))views/sesia_fcp_ff.spef
 ECO_ROUTE_RUNS = WC:SS:func WC:SS:shift BC:FF:func BC:FF:shift
 
 $(ECO_STAMPS)/route: $(ECO_FLOW)/eco1_patch.odb eco/flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) constraints/sesia_fcp_shift.sdc FORCE
-	$(call eco_stamp,$(ECO_START_PARASITICS),$(ECO_START_PARASITICS)/SS.spef $(ECO_START_PARASITICS)/FF.spef)
+	$(call eco_stamp,,$(ECO_START_SPEF_SS) $(ECO_START_SPEF_FF))
 
 $(ECO_FLOW)/reports/eco1_route.rpt: $(ECO_STAMPS)/route
 	rm -f $(ECO_FLOW)/eco1_no_access.txt
-	for process in SS FF; do \
-	  $(ECO_NETLIST) spef --spef $(ECO_START_PARASITICS)/$$process.spef \
-	    --nets $(ECO_FLOW)/eco1_nets.txt $(ECO_FLOW)/eco1_removed_nets.txt --out $(ECO_FLOW)/eco1_$$process.spef; \
-	done
 	for run in $(ECO_ROUTE_RUNS); do \
 	  IFS=: read corner process mode <<< $$run; \
 	  FLOW_BUILD=$(ECO_FLOW)/start_timing ECO_CORNER=$$corner ECO_MODE=$$mode ECO_ROUTE_DB=$(ECO_START_DB) ECO_NETS= \
-	    ECO_SPEF=$(ECO_START_PARASITICS)/$$process.spef ECO_WRITE_DB= \
+	    ECO_SPEF=$$( [ $$process = SS ] && echo $(ECO_START_SPEF_SS) || echo $(ECO_START_SPEF_FF) ) ECO_WRITE_DB= \
 	    $(ECO_OPENROAD) eco/flow/route.tcl > $(ECO_FLOW)/logs/start_timing_$${corner}_$$mode.log 2>&1 || exit 1; \
 	  FLOW_BUILD=$(ECO_FLOW) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_ROUTE_DB=$(ECO_FLOW)/eco1_patch.odb \
-	    ECO_NETS=$(ECO_FLOW)/eco1_nets.txt ECO_SPEF=$(ECO_FLOW)/eco1_$$process.spef \
+	    ECO_NETS=$(ECO_FLOW)/eco1_nets.txt ECO_REMOVED_NETS=$(ECO_FLOW)/eco1_removed_nets.txt \
+	    ECO_SPEF=$$( [ $$process = SS ] && echo $(ECO_START_SPEF_SS) || echo $(ECO_START_SPEF_FF) ) \
 	    ECO_WRITE_DB=$$( [ $$run = WC:SS:func ] && echo $(ECO_FLOW)/eco1_grt.odb ) \
 	    $(ECO_OPENROAD) eco/flow/route.tcl > $(ECO_FLOW)/logs/route_$${corner}_$$mode.log 2>&1 || exit 1; \
 	done
@@ -155,29 +155,155 @@ $(ECO_FLOW)/reports/eco1_route.rpt: $(ECO_STAMPS)/route
 .PHONY: eco1-route
 eco1-route: $(ECO_FLOW)/reports/eco1_route.rpt
 
-# Detailed routing trial
-# Detailed routing of the whole block takes about 20 GB, so it must not start
-# while another run routes on this machine. A pin without an access point
-# (DRT-1231) stops the router some ten minutes in, on a net that the patch did
-# not touch; its net loses its wires too and the router runs again. Such pins
-# are kept in eco1_no_access.txt until the next global route.
+# Detailed routing
+# The router works in a scratch session in which every net that the patch
+# left alone is held as fixed special shapes (detail.tcl), so only the touched
+# nets are routed, and their wires are then written into the patched database
+# (splice.tcl). The stage fails on any router marker left, on a spliced wire
+# that differs from the scratch session's, and on any other net whose wires
+# differ from the start's (reports/eco1_wires.rpt).
 $(ECO_FLOW)/start.def: $(ECO_STAMPS)/start eco/flow/start_def.tcl
 	$(ECO_ENV) $(ECO_OPENROAD) eco/flow/start_def.tcl 2>&1 | tee $(ECO_FLOW)/logs/start_def.log > /dev/null
 
-$(ECO_STAMPS)/detail: $(ECO_FLOW)/reports/eco1_route.rpt eco/flow/detail.tcl $(FLOW_SETTINGS) FORCE
+$(ECO_STAMPS)/detail: $(ECO_FLOW)/eco1_patch.odb $(ECO_FLOW)/reports/eco1_route.rpt eco/flow/detail_def.tcl \
+    eco/flow/detail.tcl eco/flow/splice.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(call eco_stamp)
 
 $(ECO_FLOW)/eco1_route.odb: $(ECO_STAMPS)/detail $(ECO_FLOW)/start.def
-	@if pgrep -f ' flow/route\.tcl' > /dev/null; then echo "eco1-detail: another detailed route is running"; exit 1; fi
+	$(ECO_ENV) $(ECO_OPENROAD) eco/flow/detail_def.tcl 2>&1 | tee $(ECO_FLOW)/logs/detail_def.log > /dev/null
+	rm -f $(ECO_FLOW)/eco1_neighbours.txt
 	for attempt in 1 2 3; do \
-	  FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/detail.tcl > $(ECO_FLOW)/logs/detail_$$attempt.log 2>&1 && break; \
-	  grep -o 'Pin .* does not have access point' $(ECO_FLOW)/logs/detail_$$attempt.log | sed 's/^Pin //; s/ does not have access point$$//' \
-	    >> $(ECO_FLOW)/eco1_no_access.txt || exit 1; \
-	  [ $$attempt -lt 3 ] || exit 1; \
+	  FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/detail.tcl 2>&1 | tee $(ECO_FLOW)/logs/detail_$$attempt.log > /dev/null || exit 1; \
+	  markers=$$(grep -c "violation type" $(ECO_FLOW)/reports/eco1_route_drc.rpt || true); \
+	  echo "attempt $$attempt: router markers $$markers" >> $(ECO_FLOW)/reports/eco1_detail.rpt; \
+	  cp $(ECO_FLOW)/reports/eco1_detail.rpt $(ECO_FLOW)/reports/eco1_detail_$$attempt.rpt; \
+	  [ "$$markers" != 0 ] || break; \
+	  [ $$attempt -lt 3 ] || { echo "eco1-detail: $$markers router markers left after 3 attempts"; exit 1; }; \
+	  grep -o "net:[^ ]*" $(ECO_FLOW)/reports/eco1_route_drc.rpt | sed 's/^net://' | sort -u >> $(ECO_FLOW)/eco1_neighbours.txt; \
 	done
-	$(ECO_NETLIST) wires --start $(ECO_FLOW)/start.def --new $(ECO_FLOW)/eco1_route.def --nets $(ECO_FLOW)/eco1_nets.txt \
-	  --report $(ECO_FLOW)/reports/eco1_wires.rpt
-	grep -c "violation type" $(ECO_FLOW)/reports/eco1_route_drc.rpt | xargs echo "router markers" >> $(ECO_FLOW)/reports/eco1_wires.rpt || true
+	FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/splice.tcl 2>&1 | tee $(ECO_FLOW)/logs/splice.log > /dev/null
+	$(ECO_NETLIST) wires --start $(ECO_FLOW)/start.def --new $(ECO_FLOW)/eco1_route.def --scratch $(ECO_FLOW)/eco1_scratch.def \
+	  --nets $(ECO_FLOW)/eco1_nets.txt --rerouted $(ECO_FLOW)/eco1_rerouted.txt --report $(ECO_FLOW)/reports/eco1_wires.rpt
 
 .PHONY: eco1-detail
 eco1-detail: $(ECO_FLOW)/eco1_route.odb
+
+# Repair, fill and GDS
+# The flow's own ECO passes (flow/eco.tcl: extraction, then setup, slew and
+# hold at SS, hold at FF, and hold in shift mode, by flavour swaps that keep
+# every footprint and wire) and its fill stage (flow/finish.tcl) run on the
+# routed patch in a folder of their own, as the flow runs them on its routed
+# database; the GDS comes from the flow's GDS recipe.
+ECO_FINAL = $(ECO_FLOW)/final
+ECO_FINAL_OPENROAD = FLOW_BUILD=$(ECO_FINAL) $(ECO_OPENROAD)
+
+$(ECO_STAMPS)/repair: $(ECO_FLOW)/eco1_route.odb flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES) constraints/sesia_fcp_shift.sdc FORCE
+	$(call eco_stamp)
+
+$(ECO_FINAL)/eco.odb: $(ECO_STAMPS)/repair
+	mkdir -p $(ECO_FINAL)/reports
+	cp $(ECO_FLOW)/eco1_route.odb $(ECO_FINAL)/route.odb
+	for pass in EXTRACT WC BC SHIFT_WC SHIFT_BC CHECK; do \
+	  ECO_PASS=$$pass $(ECO_FINAL_OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/repair_$$pass.log > /dev/null || exit 1; \
+	done
+	cp $(ECO_FINAL)/eco_SHIFT_BC.odb $@
+
+.PHONY: eco1-repair
+eco1-repair: $(ECO_FINAL)/eco.odb
+
+$(ECO_STAMPS)/finish: $(ECO_FINAL)/eco.odb flow/finish.tcl scripts/def_path_ends.py $(FLOW_SETTINGS) FORCE
+	$(call eco_stamp)
+
+$(ECO_FINAL)/6_final.odb: $(ECO_STAMPS)/finish
+	$(ECO_FINAL_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_FLOW)/logs/finish.log > /dev/null
+	python3 scripts/def_path_ends.py $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(ECO_FINAL)/6_final.router.def \
+	  $(ECO_FINAL)/orfs/results/asap7/sesia_fcp/base/6_final.def | tee -a $(ECO_FLOW)/logs/finish.log
+
+$(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/6_final.odb
+	mkdir -p $(ECO_FINAL)/orfs/logs/asap7/sesia_fcp/base
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FINAL)/orfs \
+	  NUM_CORES=$(ECO_CORES) $(GDS_VARIABLES) do-gds 2>&1 | tee $(ECO_FLOW)/logs/gds.log > /dev/null
+	cp $(ECO_FINAL)/orfs/results/asap7/sesia_fcp/base/6_final.gds $@
+
+.PHONY: eco1-finish eco1-gds
+eco1-finish: $(ECO_FINAL)/6_final.odb
+eco1-gds: $(ECO_FINAL)/6_final.gds
+
+# Frozen table
+# signoff/sesia_fcp_eco1_frozen.toml is written from the patch stage's lists;
+# eco1-frozen fails when the committed table differs from the one this build
+# writes, and eco1-frozen-write renews the committed one.
+.PHONY: eco1-frozen eco1-frozen-write
+eco1-frozen: $(ECO_FINAL)/6_final.odb
+	python3 eco/flow/frozen.py --flow $(ECO_FLOW) --out $(ECO_FLOW)/sesia_fcp_eco1_frozen.toml \
+	  --check signoff/sesia_fcp_eco1_frozen.toml
+
+eco1-frozen-write: $(ECO_FINAL)/6_final.odb
+	python3 eco/flow/frozen.py --flow $(ECO_FLOW) --out signoff/sesia_fcp_eco1_frozen.toml
+
+# Views of the ECO, as release 1.1's, committed in handoff_eco1/
+ECO_VIEWS = $(MAKE) --no-print-directory VIEWS_DB=$(ECO_FINAL)/6_final.odb VIEWS_DIR=$(ECO_FLOW)/views \
+  VIEWS_SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt VIEWS_SCAN_SOURCE="the first ECO's patch stage (eco/flow/patch.tcl)" \
+  VIEWS_SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json HANDOFF_DIR=handoff_eco1
+
+.PHONY: eco1-views eco1-handoff
+eco1-views: $(ECO_FINAL)/6_final.gds
+	$(ECO_VIEWS) -j $(VIEWS_JOBS) views
+
+eco1-handoff: $(ECO_FINAL)/6_final.gds
+	$(ECO_VIEWS) handoff
+
+# Sign-off of the ECO and the project's own checks on it
+ECO_SIGNOFF_DIR ?= build/signoff-eco1
+ECO_CHECKS = $(MAKE) --no-print-directory CHECKS_BUILD=build/checks-eco1 CHECK_DB=$(ECO_FINAL)/6_final.odb \
+  FOUR_STATE_DESIGN=$(ECO_SRC)/design.json FOUR_STATE_DIR=build/checks-eco1/four_state
+ECO_OWN_CHECK_STEPS = check-floorplan-final check-vt-share check-vt-share-negative \
+  check-clock-skew check-clock-skew-negative \
+  check-scan-shift check-scan-shift-negative-swap check-scan-shift-negative-flag \
+  four-state four-state-negative
+
+.PHONY: eco1-own-checks
+eco1-own-checks:
+	@mkdir -p $(CI_LOGS)
+	$(call run_steps,$(ECO_OWN_CHECK_STEPS),eco1_own,$(ECO_CHECKS) SCAN_NETLIST=$(ECO_FINAL)/6_final.v \
+	  SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.rpt CLOCK_SKEW_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+	  CLOCK_SKEW_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef,eco1_)
+	@awk '{ print $$1 " passed, " $$2 " failed" } END { exit $$2 != 0 }' $(CI_LOGS)/eco1_own.count
+
+.PHONY: eco1-signoff
+eco1-signoff: eco-src $(ECO_FINAL)/6_final.gds
+	@status=0; $(ECO_VIEWS) -j $(VIEWS_JOBS) views || status=1; \
+	  $(MAKE) --no-print-directory eco1-frozen || status=1; \
+	  $(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) -j $(ROUTE_CORES) || status=$$?; \
+	  $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+
+# Negative cases of the ECO's own checks
+# The frozen table check must fail on a committed table that lacks one name,
+# and the wire comparison on a scratch DEF in which one spliced net's route moved.
+.PHONY: eco1-frozen-negative eco1-wires-negative
+eco1-frozen-negative: $(ECO_FINAL)/6_final.odb
+	@mkdir -p $(ECO_FLOW)/negative
+	grep -v '"u_egress/drain_count\[1\]' signoff/sesia_fcp_eco1_frozen.toml > $(ECO_FLOW)/negative/frozen.toml
+	@! cmp -s signoff/sesia_fcp_eco1_frozen.toml $(ECO_FLOW)/negative/frozen.toml
+	@if python3 eco/flow/frozen.py --flow $(ECO_FLOW) --out $(ECO_FLOW)/negative/frozen_written.toml \
+	    --check $(ECO_FLOW)/negative/frozen.toml > $(ECO_FLOW)/negative/frozen.log 2>&1; then \
+	  echo "frozen.py passed on a table without u_egress/drain_count[1]"; exit 1; fi
+	@grep '^frozen: .* differs' $(ECO_FLOW)/negative/frozen.log
+	@echo "frozen.py failed as it must"
+
+eco1-wires-negative: $(ECO_FLOW)/eco1_route.odb
+	@mkdir -p $(ECO_FLOW)/negative
+	python3 tests/cases/def_move_route.py --def $(ECO_FLOW)/eco1_scratch.def --nets $(ECO_FLOW)/eco1_nets.txt \
+	  --out $(ECO_FLOW)/negative/scratch.def
+	@if $(ECO_NETLIST) wires --start $(ECO_FLOW)/start.def --new $(ECO_FLOW)/eco1_route.def \
+	    --scratch $(ECO_FLOW)/negative/scratch.def --nets $(ECO_FLOW)/eco1_nets.txt --rerouted $(ECO_FLOW)/eco1_rerouted.txt \
+	    --report $(ECO_FLOW)/negative/wires.rpt > $(ECO_FLOW)/negative/wires.log 2>&1; then \
+	  echo "the wire comparison passed on a moved route"; exit 1; fi
+	@grep 'wires: 1 spliced nets differ' $(ECO_FLOW)/negative/wires.log
+	@echo "the wire comparison failed as it must"
+
+# Layout picture of the ECO's final database, with the patch's cells marked
+.PHONY: eco1-picture
+eco1-picture: $(ECO_FINAL)/6_final.odb
+	LAYOUT_DB=$(ECO_FINAL)/6_final.odb LAYOUT_PNG=$(ECO_FLOW)/eco1_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit eco/flow/picture.tcl 2>&1 | tee $(ECO_FLOW)/logs/picture.log | grep '^picture:'

@@ -755,7 +755,74 @@ def spef(arguments):
                 out.write(line)
             if skipping and line.startswith("*END"):
                 skipping = False
+        if arguments.extra:
+            added = append_nets(arguments.extra, touched, source_units(arguments.spef), out)
+            print(f"spef: {added} nets from {arguments.extra}")
     print(f"spef: {kept} nets kept, {dropped} left to the global routes")
+
+
+def source_units(path):
+    units = []
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith(("*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT")):
+                units.append(" ".join(line.split()))
+            if line.startswith("*NAME_MAP"):
+                break
+    return units
+
+
+def append_nets(path, touched, units, out):
+    """Appends the touched nets' D_NET sections of another SPEF (the global
+    routes' estimate), with its name map's indices written out as names."""
+    scale = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+
+    def unit(all_units, key):
+        for text in all_units:
+            fields = text.split()
+            if fields[0] == key:
+                return float(fields[1]) * scale[fields[2].upper()]
+        raise SystemExit(f"spef: no {key} in {path}")
+    other = source_units(path)
+    cap_factor = unit(other, "*C_UNIT") / unit(units, "*C_UNIT")
+    res_factor = unit(other, "*R_UNIT") / unit(units, "*R_UNIT")
+    names = {}
+    added = 0
+    section = "header"
+    taking = False
+    reference = re.compile(r"\*(\d+)(?=[:\s]|$)")
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+                continue
+            if line.startswith(("*PORTS", "*D_NET")) and section == "map":
+                section = "nets"
+            if section == "map" and line.startswith("*") and " " in line:
+                index, name = line.split(None, 1)
+                names[index[1:]] = name.strip()
+                continue
+            if line.startswith("*D_NET"):
+                net = line.split()[1]
+                net = names.get(net[1:], net) if net.startswith("*") else net
+                taking = net.replace("\\", "") in touched
+                if taking:
+                    added += 1
+                    part = None
+            if taking:
+                line = reference.sub(lambda match: names[match.group(1)], line)
+                fields = line.split()
+                if fields and fields[0] == "*D_NET":
+                    line = f"*D_NET {fields[1]} {float(fields[2]) * cap_factor:.6g}\n"
+                elif fields and fields[0] in ("*CONN", "*CAP", "*RES", "*END"):
+                    part = fields[0]
+                elif fields and part in ("*CAP", "*RES"):
+                    factor = cap_factor if part == "*CAP" else res_factor
+                    line = " ".join(fields[:-1] + [f"{float(fields[-1]) * factor:.6g}"]) + "\n"
+                out.write(line)
+                if line.startswith("*END"):
+                    taking = False
+    return added
 
 
 # Rerouted nets
@@ -794,12 +861,34 @@ def wires(arguments):
     new = sorted(name for name in patched if name not in start)
     removed = sorted(name for name in start if name not in patched)
     touched = {line.strip().replace("\\", "") for line in open(arguments.nets) if line.strip()}
+    if arguments.rerouted:
+        rerouted = {line.strip().replace("\\", "") for line in open(arguments.rerouted) if line.strip()}
+        neighbours = sorted(rerouted - touched)
+        touched = rerouted
     untouched = [name for name in changed if name.replace("\\", "") not in touched]
+    # The spliced wires must equal the scratch session's, net for net
+    mismatched = []
+    if arguments.scratch:
+        scratch = def_routes(arguments.scratch)
+        for name in sorted(patched):
+            if name.replace("\\", "") in touched and patched[name] != scratch.get(name):
+                mismatched.append(name)
+        spliced = sum(1 for name in patched if name.replace("\\", "") in touched and patched[name])
     with open(arguments.report, "w") as out:
         out.write(f"nets rerouted {len(changed) + len(new)} (changed {len(changed)}, new {len(new)}), removed {len(removed)}\n")
-        out.write(f"rerouted nets that the patch did not touch {len(untouched)}\n")
+        if arguments.rerouted:
+            out.write(f"neighbours routed again with the patch {len(neighbours)}\n")
+        out.write(f"nets whose wires changed but were not routed {len(untouched)}\n")
         for name in untouched:
             out.write(f"  {name}\n")
+        if arguments.scratch:
+            out.write(f"touched nets with wires {spliced}, differing from the scratch session's {len(mismatched)}\n")
+            for name in mismatched[:20]:
+                out.write(f"  {name}\n")
+    if mismatched:
+        raise SystemExit(f"wires: {len(mismatched)} spliced nets differ from the scratch session's")
+    if arguments.rerouted and untouched:
+        raise SystemExit(f"wires: {len(untouched)} nets changed that the scratch session did not route")
 
 
 def main():
@@ -817,6 +906,8 @@ def main():
     command = commands.add_parser("wires")
     for option in ("--start", "--new", "--nets", "--report"):
         command.add_argument(option, required=True)
+    command.add_argument("--scratch")
+    command.add_argument("--rerouted")
     command = commands.add_parser("plan")
     for option in ("--start", "--old", "--new", "--diff", "--work", "--plan", "--report"):
         command.add_argument(option, required=True)
@@ -824,6 +915,7 @@ def main():
     command.add_argument("--spef", required=True)
     command.add_argument("--nets", required=True, nargs="+")
     command.add_argument("--out", required=True)
+    command.add_argument("--extra")
     arguments = parser.parse_args()
     {"diff": diff, "check": check, "plan": plan, "spef": spef, "wires": wires}[arguments.command](arguments)
 

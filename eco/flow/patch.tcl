@@ -337,6 +337,73 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Repair of the patch
+# The patched synthesis leaves its nets unbuffered (the drain's end drives
+# 117 registers), so the patch gets the flow's repair of slew, capacitance and
+# fanout (repair_design), at SS on placement parasitics. Every net that the
+# patch did not touch is held, so only touched and new nets are buffered.
+# Start cells cannot be held the same way, since a buffer on a touched net
+# must rewire their pins, so a start cell that the repair resized gets its
+# master back (placement keeps it where it stands), and the stage fails if a
+# start cell is gone. Setup on the patch is mended after routing, by the
+# flow's flavour swaps on extracted parasitics. The new buffers take the
+# patch's names (eco1_buf_N on eco1_buf_net_N).
+read_one_corner WC
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_max_fanout $repair_max_fanout [current_design]
+set_dont_use $dont_use_cells
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] { dict set before_repair [$inst getName] [[$inst getMaster] getName] }
+estimate_parasitics -placement
+report_checks -path_delay max -through [get_pins eco1_*/*] -format full_clock_expanded > $report_dir/eco1_repair_before.rpt
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+foreach net $held_nets { $net setDoNotTouch 0 }
+set restored 0
+dict for {name master} $before_repair {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "Patch: repair removed $name" }
+  if {[dict exists $is_new $name]} continue
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$db findMaster $master]
+    incr restored
+  }
+}
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]]} continue
+  $inst rename eco1_buf_$buffers
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    [$output getNet] rename eco1_buf_net_$buffers
+  }
+  incr buffers
+  lappend new_insts $inst
+  dict set is_new [$inst getName] 1
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    touch [$iterm getNet]
+  }
+}
+puts "Patch: repair added $buffers buffers, $restored start cells given their masters back"
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay max -through [get_pins eco1_*/*] -format full_clock_expanded > $report_dir/eco1_repair_after.rpt
+set repair_summary [format "patch repair at SS on placement parasitics: %d buffers, %d start cells restored, worst setup through the patch %.1f ps" \
+  $buffers $restored [get_property [lindex [find_timing_paths -path_delay max -through [get_pins eco1_*/*]] 0] slack]]
+puts "Patch: $repair_summary"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $held_status $name]} { $inst setPlacementStatus PLACED }
@@ -428,6 +495,7 @@ puts $report "cells removed [llength $swept]"
 puts $report "fill removed [llength $displaced]"
 puts $report "registers rewired $rewired"
 puts $report "nets touched [dict size $touched]"
+puts $report $repair_summary
 if {[info exists scan_anchor]} {
   puts $report "scan: [llength $added_registers] registers after [string map {\\ ""} $scan_anchor] on chain $chain_of_anchor, clock [$clock_net getName]"
 }

@@ -49,8 +49,20 @@ global_route -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $report_dir/eco1_congestion_$tag.rpt -verbose
 
 # Parasitics
-estimate_parasitics -global_routing
-read_spef $::env(ECO_SPEF)
+# The start's extracted SPEF for every net that the patch left alone, and the
+# global routes' estimate for the touched nets, merged into one SPEF: a
+# read_spef after estimate_parasitics would leave the nets that the file
+# lacks with no parasitics at all.
+if {[llength $touched]} {
+  set estimate $build_dir/eco1_estimate_$tag.spef
+  set merged $build_dir/eco1_merged_$tag.spef
+  estimate_parasitics -global_routing -spef_file $estimate
+  puts [exec python3 eco/flow/netlist.py spef --spef $::env(ECO_SPEF) --nets $::env(ECO_NETS) $::env(ECO_REMOVED_NETS) \
+    --extra $estimate --out $merged]
+  read_spef $merged
+} else {
+  read_spef $::env(ECO_SPEF)
+}
 
 # Timing
 set summary [open $report_dir/eco1_grt_$tag.rpt w]

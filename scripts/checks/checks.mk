@@ -1,6 +1,6 @@
 # Checks of our own on the final database and the stitched netlist
 
-CHECKS_BUILD = build/checks
+CHECKS_BUILD ?= build/checks
 CHECK_DB ?= $(FLOW_BUILD)/6_final.odb
 
 # SLVT share
