@@ -1049,6 +1049,73 @@ no cell: an incremental detailed route of the whole block crashed on this
 database.
 
 
+Layout of the first ECO (release 1.2)
+-------------------------------------
+
+Release 1.2 is release 1.1's final database with the RTL change of section
+Closing packets at a disable put in as a patch; release 1.1's RTL, bench,
+flow and database stay as they are. The patch is a chain of make stages
+(``eco/eco.mk``, notes in ``eco/flow/README.rst``) that start from release
+1.1's final database and synthesis netlist as ``make`` rebuilds them, and it
+has its own sign-off configuration (``signoff/sesia_fcp_eco1.toml``) with the
+block's locked limits, a ``[frozen]`` table and the targets below.
+
+Registers that change
+~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesised with release 1.1's settings, and each
+register's next state is proved against release 1.1's synthesis (a miter cut
+at ports, register states and macro outputs, reduced by SAT sweeping). 120
+registers differ and 3 are new; no macro input, clock gate or port differs.
+Each must change, for the rule of section Closing packets at a disable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Registers
+     - Why the next state changes
+   * - ``u_egress/open``, ``broken`` (39 circuits each)
+     - no longer cleared when ``cfg_enable`` is 0; cleared at the drain's end
+   * - ``u_egress/close_owed`` (39)
+     - no longer cleared when ``cfg_enable`` is 0; set from ``open`` at the
+       drain's end; cleared by a close issued whether enabled or not
+   * - ``u_egress/flit_discard``
+     - the discard of a cut packet's reads no longer depends on ``cfg_enable``
+   * - ``u_egress/issue_close[0]``
+     - a close issues whether the port is enabled or not (``fcp_pacing``)
+   * - ``u_regs/global_value[5]``
+     - ``STATUS.closes_pending``
+   * - ``u_egress/drain_count[2:0]`` (new)
+     - the seven-cycle drain after the fall
+
+The new registers are ``SDFHx1`` scan flops on the clock leaf of the nearest
+egress register, stitched after ``u_egress/flit_error`` on its chain (chain
+11, 548 to 551 flops, which becomes inverting); the scan report in the
+hand-off views gives the new order.
+
+Patch, routing and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fan-in cone of each changed register is copied from the patched
+synthesis into the database, reusing every old net that is proved equal to a
+node of the cone, and the gates that then drive nothing are swept. The new
+cells are placed with every start cell locked, and the flow's repair of slew,
+capacitance and fanout buffers the touched nets only (the drain's end drives
+117 registers). The router then works in a scratch session in which every
+other net is held as fixed shapes, so it can route only the patch's nets and
+the neighbours whose wires cross a new cell's pins, and never moves another
+wire; the new wires are written back into the patched database and compared
+net for net with the scratch session's. The flow's flavour swaps
+(``flow/eco.tcl``) mend setup and hold on extracted parasitics, and the fill
+stage fills the sites that the patch left free.
+
+Targets
+~~~~~~~
+
+ECO_TARGETS_TABLE
+
+
 Verification
 ------------
 
