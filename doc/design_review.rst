@@ -477,9 +477,14 @@ All five are serious, and each is fixed in the plan.
        alone and repair on the patch alone would all fail on the commonest
        ECO, since release 1.1 closed at +5.9 ps setup and 0.319 ns slew.
      - serious
-     - The ECO's frozen table lists the displaced fill and every added
-       register under ``except`` with reasons, its rerouted-net bound comes
-       from a trial route, and threshold-voltage swaps in place are allowed
-       on any path.
+     - The ECO's frozen table lists every added register and every swept
+       gate under ``except`` with its reason; the displaced fill needs no
+       entry, since the check counts no fill cell as a change (a table that
+       listed it failed). The rerouted-net bound (1,750) comes from the trial
+       of run 15 (1,568), and threshold-voltage swaps in place are allowed on
+       any path (none was needed in run 15).
      - the ECO's frozen check and whole sign-off
-     - not run yet
+       (``runs/r15_eco_development.rst``)
+     - frozen 7 of 7 in run 15 (497 cells added, 367 removed, 0 moved, 0
+       resized, 1,568 nets rerouted); the whole sign-off of run 15 failed on
+       routing, drc and equiv, so the ECO is not signed off

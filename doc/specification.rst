@@ -1110,10 +1110,59 @@ net for net with the scratch session's. The flow's flavour swaps
 (``flow/eco.tcl``) mend setup and hold on extracted parasitics, and the fill
 stage fills the sites that the patch left free.
 
+Open: the router applies neither corner spacing nor the end-of-line rules
+between its new wires and held shapes, so the first trial (run 15) broke them
+at 430 places, and its sign-off failed on routing and DRC. Release 1.2 is not
+signed off until the detailed route of the patch respects every rule against
+the wires it keeps.
+
 Targets
 ~~~~~~~
 
-ECO_TARGETS_TABLE
+The patch's own targets are sign-off goals in the ECO's configuration, on the
+figures of its ``frozen`` check. Each is bounded from the trial of run 15
+(release 1.1's database as rebuilt in run 13, which equals release 1.1's) with
+about 10% to spare, so that a later change that grows the patch beyond that
+fails sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Figure
+     - Run 15
+     - Goal
+     - What it counts
+   * - ``cells_added``
+     - 497
+     - at most 550
+     - 466 cells copied from the new cones, the 3 new registers and 28
+       repair buffers (the drain's end drives 117 registers, over the
+       fanout limit of 32); new fill is not counted
+   * - ``cells_removed``
+     - 367
+     - at most 400
+     - the gates swept because they drive nothing once the new cones are
+       in; displaced fill is not counted
+   * - ``nets_rerouted``
+     - 1,568
+     - at most 1,750
+     - nets whose wiring differs from the start's. The project's own wire
+       comparison finds 1,203 routed nets changed or new (of 1,206 routed:
+       the 929 that the patch touched and 277 neighbours whose wires crossed
+       a new cell's pins) and 367 nets removed with the swept gates; the
+       check's count of 1,568 is 2 below their sum, not traced further
+   * - ``cells_moved``, ``cells_resized``
+     - 0, 0
+     - (kept by ``placement``)
+     - no start cell moves; no flavour swap was needed
+
+The ``[frozen]`` table keeps the ports, pins, pin order, outline, clock tree
+and placement of release 1.1's final database. Its exceptions are the three
+new registers (new sinks of ``clknet_leaf_121_clock_trunk_regs``) and the 367
+swept gates, each by name, written from the patch stage's lists by
+``eco/flow/frozen.py``. The 1,481 fill cells that the new cells displaced need
+no entry, since the check counts no fill cell as a change.
 
 
 Verification

@@ -31,7 +31,7 @@ ECO_START_DB ?= build/flow/6_final.odb
 ECO_START_SYNTH ?= build/flow/1_synth.v
 ECO_FLOW = $(ECO_BUILD)/flow
 ECO_STAMPS = $(ECO_FLOW)/stamps
-ECO_CORES ?= 4
+ECO_CORES ?= 8
 ECO_OPENROAD = openroad -threads $(ECO_CORES) -exit -no_splash
 ECO_ENV = ECO_FLOW=$(ECO_FLOW) ECO_START_DB=$(ECO_START_DB) ECO_START_SYNTH=$(ECO_START_SYNTH)
 
@@ -54,10 +54,18 @@ ECO_SYNTH_RESULTS = $(ECO_FLOW)/orfs/results/asap7/sesia_fcp/base
 $(ECO_STAMPS)/synth: $(ECO_SRC)/design.json flow/config.mk flow/synth.tcl $(SDC_FILES) FORCE
 	$(call eco_stamp,$(CIRCUITS) $(DONT_USE_CELLS),$(ECO_RTL_FILES))
 
-$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/synth
+$(ECO_FLOW)/1_synth_yosys.v: $(ECO_STAMPS)/synth
 	$(ECO_ORFS) clean_synth > /dev/null
 	$(ECO_ORFS) synth 2>&1 | tee $(ECO_FLOW)/logs/synth.log > /dev/null
 	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $@
+
+# The registers that both syntheses have keep the start's names, since the
+# patched database keeps them and sign-off pairs registers by name: Yosys's
+# type suffix follows the inferred reset (close_owed's changes), and run 15's
+# sign-off found 16 registers without a partner until the names agreed.
+$(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth_yosys.v $(ECO_START_SYNTH) eco/flow/netlist.py
+	@mkdir -p $(ECO_FLOW)/reports
+	$(ECO_NETLIST) align --start $(ECO_START_SYNTH) --new $< --out $@ --report $(ECO_FLOW)/reports/eco1_align.rpt
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO_FLOW)/1_synth.v
@@ -126,7 +134,7 @@ ECO_START_SPEF_SS ?= $(dir $(ECO_START_DB))views/sesia_fcp_ss.spef
 ECO_START_SPEF_FF ?= $(dir $(ECO_START_DB))views/sesia_fcp_ff.spef
 ECO_ROUTE_RUNS = WC:SS:func WC:SS:shift BC:FF:func BC:FF:shift
 
-$(ECO_STAMPS)/route: $(ECO_FLOW)/eco1_patch.odb eco/flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) constraints/sesia_fcp_shift.sdc FORCE
+$(ECO_STAMPS)/route: $(ECO_FLOW)/eco1_patch.odb $(ECO_FLOW)/reports/eco1_check.rpt eco/flow/route.tcl $(FLOW_SETTINGS) $(SDC_FILES) constraints/sesia_fcp_shift.sdc FORCE
 	$(call eco_stamp,,$(ECO_START_SPEF_SS) $(ECO_START_SPEF_FF))
 
 $(ECO_FLOW)/reports/eco1_route.rpt: $(ECO_STAMPS)/route
@@ -166,22 +174,28 @@ $(ECO_FLOW)/start.def: $(ECO_STAMPS)/start eco/flow/start_def.tcl
 	$(ECO_ENV) $(ECO_OPENROAD) eco/flow/start_def.tcl 2>&1 | tee $(ECO_FLOW)/logs/start_def.log > /dev/null
 
 $(ECO_STAMPS)/detail: $(ECO_FLOW)/eco1_patch.odb $(ECO_FLOW)/reports/eco1_route.rpt eco/flow/detail_def.tcl \
-    eco/flow/detail.tcl eco/flow/splice.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
+    eco/flow/detail.tcl eco/flow/wires.tcl eco/flow/splice.tcl eco/flow/check_drc.tcl $(FLOW_SETTINGS) $(SDC_FILES) FORCE
 	$(call eco_stamp)
 
 $(ECO_FLOW)/eco1_route.odb: $(ECO_STAMPS)/detail $(ECO_FLOW)/start.def
 	$(ECO_ENV) $(ECO_OPENROAD) eco/flow/detail_def.tcl 2>&1 | tee $(ECO_FLOW)/logs/detail_def.log > /dev/null
-	rm -f $(ECO_FLOW)/eco1_neighbours.txt
-	for attempt in 1 2 3; do \
+	rm -f $(ECO_FLOW)/eco1_neighbours.txt $(ECO_FLOW)/reports/eco1_detail_attempts.rpt
+	for attempt in 1 2 3 4; do \
 	  FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/detail.tcl 2>&1 | tee $(ECO_FLOW)/logs/detail_$$attempt.log > /dev/null || exit 1; \
 	  markers=$$(grep -c "violation type" $(ECO_FLOW)/reports/eco1_route_drc.rpt || true); \
-	  echo "attempt $$attempt: router markers $$markers" >> $(ECO_FLOW)/reports/eco1_detail.rpt; \
+	  echo "attempt $$attempt: router markers $$markers" >> $(ECO_FLOW)/reports/eco1_detail_attempts.rpt; \
 	  cp $(ECO_FLOW)/reports/eco1_detail.rpt $(ECO_FLOW)/reports/eco1_detail_$$attempt.rpt; \
-	  [ "$$markers" != 0 ] || break; \
-	  [ $$attempt -lt 3 ] || { echo "eco1-detail: $$markers router markers left after 3 attempts"; exit 1; }; \
-	  grep -o "net:[^ ]*" $(ECO_FLOW)/reports/eco1_route_drc.rpt | sed 's/^net://' | sort -u >> $(ECO_FLOW)/eco1_neighbours.txt; \
+	  if [ "$$markers" != 0 ]; then \
+	    grep -o "net:[^ ]*" $(ECO_FLOW)/reports/eco1_route_drc.rpt | sed 's/^net://' | sort -u >> $(ECO_FLOW)/eco1_neighbours.txt; \
+	  else \
+	    FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/splice.tcl 2>&1 | tee $(ECO_FLOW)/logs/splice_$$attempt.log > /dev/null || exit 1; \
+	    FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/check_drc.tcl 2>&1 | tee $(ECO_FLOW)/logs/check_drc_$$attempt.log > /dev/null || exit 1; \
+	    echo -n "attempt $$attempt: " >> $(ECO_FLOW)/reports/eco1_detail_attempts.rpt; \
+	    $(ECO_NETLIST) markers --report $(ECO_FLOW)/reports/eco1_check_drc.rpt --rerouted $(ECO_FLOW)/eco1_rerouted.txt \
+	      --out $(ECO_FLOW)/eco1_neighbours.txt --summary $(ECO_FLOW)/reports/eco1_detail_attempts.rpt && break; \
+	  fi; \
+	  [ $$attempt -lt 4 ] || { echo "eco1-detail: markers left after 4 attempts"; exit 1; }; \
 	done
-	FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) eco/flow/splice.tcl 2>&1 | tee $(ECO_FLOW)/logs/splice.log > /dev/null
 	$(ECO_NETLIST) wires --start $(ECO_FLOW)/start.def --new $(ECO_FLOW)/eco1_route.def --scratch $(ECO_FLOW)/eco1_scratch.def \
 	  --nets $(ECO_FLOW)/eco1_nets.txt --rerouted $(ECO_FLOW)/eco1_rerouted.txt --report $(ECO_FLOW)/reports/eco1_wires.rpt
 

@@ -175,3 +175,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 59.4% final
      - 58,712 placed, 4,022 hold buffers
      - r14_release_1_1.rst
+   * - 15
+     - first ECO (release 1.2) on run 13's database, which equals release 1.1's: patch, repair on the patch, detailed route with the other nets held, splice, flavour swaps, fill
+     - ECO's whole sign-off, SIGNOFF FAIL (routing, drc, equiv)
+     - +5.8 (sign-off, SS)
+     - 0
+     - +10.5 ps worst
+     - 0
+     - 428 router rule markers and 170 deck markers between the patch's wires and held wires
+     - 115.56 x 231.12, 497 cells added, 367 removed
+     - 58,842 placed
+     - r15_eco_development.rst

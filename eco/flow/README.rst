@@ -5,36 +5,59 @@ Release 1.1's layout is frozen, so the ECO's RTL change (``eco/rtl.patch``) is p
 final database as a patch: the registers whose next state changes get new fan-in cones, copied
 from a synthesis of the patched RTL, and the logic that no longer drives anything is swept.
 Every stage is a make target in ``eco/eco.mk`` and writes to ``$(ECO_BUILD)/flow``. It starts
-from ``ECO_START_DB`` and ``ECO_START_SYNTH`` (release 1.1's ``6_final.odb`` and ``1_synth.v``)
-and reads the start's sign-off parasitics from ``ECO_START_PARASITICS``. OpenROAD runs at
-``ECO_CORES`` threads (4), one session at a time.
+from ``ECO_START_DB`` and ``ECO_START_SYNTH`` (release 1.1's ``6_final.odb`` and ``1_synth.v``,
+by default ``build/flow``'s, as ``make`` rebuilds them) and reads the start's parasitics from its
+views (``ECO_START_SPEF_SS``, ``ECO_START_SPEF_FF``: ``make views`` writes them, and they equal
+sign-off's SPEF, so the ECO need not wait for the start's sign-off run). OpenROAD runs at
+``ECO_CORES`` threads (8; run 15's stages ran at 4, and its first detailed-route attempt gave
+the same 430 rule markers at 8), one session at a time.
 
 Stages
 ------
 
-=============== ============================================================================
-target          what it does
-=============== ============================================================================
-``eco1-synth``  synthesises ``$(ECO_SRC)/rtl`` with release 1.1's ORFS call (``1_synth.v``)
-``eco1-diff``   proves each register's next state against the start's synthesis
-                (``reports/eco1_diff.rpt``, ``eco1_diff.json``)
-``eco1-patch``  plans the patch (``eco1_plan.txt``) and applies it to the start database
-                (``eco1_patch.odb``, ``reports/eco1_patch.rpt``, ``reports/scan_chains.rpt``)
-``eco1-check``  proves the patched database's netlist against ``1_synth.v``
-``eco1-route``  global route of the touched nets, and timing at SS and FF in both modes,
-                start against patch (``reports/eco1_route.rpt``)
-``eco1-detail`` detailed routing trial, rerouted nets and router markers
-                (``reports/eco1_wires.rpt``)
-=============== ============================================================================
+================= ==========================================================================
+target            what it does
+================= ==========================================================================
+``eco1-synth``    synthesises ``$(ECO_SRC)/rtl`` with release 1.1's ORFS call (``1_synth.v``)
+``eco1-diff``     proves each register's next state against the start's synthesis
+                  (``reports/eco1_diff.rpt``, ``eco1_diff.json``)
+``eco1-patch``    plans the patch (``eco1_plan.txt``), applies it to the start database,
+                  places the new cells with every start cell locked, and repairs slew,
+                  capacitance and fanout on the touched nets (``eco1_patch.odb``,
+                  ``reports/eco1_patch.rpt``, ``reports/scan_chains.rpt``)
+``eco1-check``    proves the patched database's netlist against the patched ``1_synth.v``
+``eco1-route``    global route of the touched nets, and timing at SS and FF in both modes,
+                  start against patch (``reports/eco1_route.rpt``)
+``eco1-detail``   detailed routing with every other net held, splice of the new wires into
+                  the patched database, wire comparison (``eco1_route.odb``,
+                  ``reports/eco1_detail.rpt``, ``reports/eco1_wires.rpt``)
+``eco1-repair``   the flow's flavour-swap passes (``flow/eco.tcl``) on extracted parasitics
+                  (``final/eco.odb``, ``final/reports/eco_*.rpt``)
+``eco1-finish``   the flow's fill stage (``flow/finish.tcl``): ``final/6_final.odb``
+``eco1-gds``      the flow's GDS recipe: ``final/6_final.gds``
+``eco1-frozen``   writes the ``[frozen]`` table from the patch's lists and fails if it differs
+                  from ``signoff/sesia_fcp_eco1_frozen.toml`` (``eco1-frozen-write`` renews it)
+``eco1-views``    the hand-off views of the ECO, as release 1.1's (``eco1-handoff`` copies the
+                  committed ones into ``handoff_eco1/``)
+``eco1-signoff``  views, frozen table, ``signoff run signoff/sesia_fcp_eco1.toml`` and the
+                  project's own checks on the ECO (``eco1-own-checks``)
+``eco1-picture``  layout picture with the patch's cells marked
+================= ==========================================================================
 
-A development run on run 13's database, which equals release 1.1's::
+Negative cases: ``eco1-frozen-negative`` (a table without one register must fail) and
+``eco1-wires-negative`` (a scratch DEF with one point of one spliced net moved by a track must
+fail the wire comparison). Both were run on run 15's build and failed as they must.
 
-    make eco-src ECO_BUILD=build/eco_pd ECO_PATCHES=eco/rtl.patch
-    make eco1-route ECO_BUILD=build/eco_pd ECO_PATCHES=eco/rtl.patch \
+A development run on run 13's database, which equals release 1.1's (run 15)::
+
+    make eco1-signoff ECO_BUILD=build/eco_pd \
       ECO_START_DB=/var/cache/sesia_fcp/r13_build/flow/6_final.odb \
       ECO_START_SYNTH=/var/cache/sesia_fcp/r13_build/flow/1_synth.v
 
-``ECO_START_PARASITICS`` defaults to ``signoff/parasitics`` beside the start's flow folder.
+Do not edit the files that ``$(ECO_SRC)/design.json`` depends on (``eco/eco.mk`` among them)
+while a sign-off of the ECO runs: the next make call rebuilds the patched sources, and a
+sign-off that reads them meanwhile fails on a missing file (seen once in run 15, whose sign-off
+was then started again).
 
 How the patch is found
 ----------------------
@@ -66,8 +89,54 @@ their neighbours and are legalised with every start cell locked. All fill is tak
 that and put back where no new cell stands, so the fill in the way is exactly the fill not put
 back (``eco1_fill_removed.txt``).
 
-Results on run 13's database
-----------------------------
+Repair of the patch. The patched synthesis leaves its nets unbuffered: the drain's end drives
+117 registers, and a first routed trial without repair missed setup at SS by 450 ps on the
+``open`` registers, with a 426 ps slew. So ``patch.tcl`` runs the flow's ``repair_design``
+(slew and capacitance margins and the fanout limit of ``flow/settings.tcl``) at SS on placement
+parasitics, with every untouched net held, legalises the new buffers with the start cells
+locked, and names them ``eco1_buf_N``. Start cells cannot be held with ``dont_touch`` (the
+repair then stops with RSZ-3006, since a buffer on a touched net must rewire their pins), so a
+start cell that the repair resized gets its master back, and the stage fails if one is gone.
+
+Global-route timing. ``route.tcl`` gives every untouched net the start's extracted parasitics
+and the touched nets the global routes' estimate, merged into one SPEF (``netlist.py spef
+--extra``, with the estimate's units converted). An earlier version read the start's SPEF after
+``estimate_parasitics``, which left the touched nets with no parasitics at all and reported the
+patch 1 ns too fast.
+
+Detailed routing
+----------------
+
+A detailed route on the patched database itself sweeps the whole die in every pass, about 30
+minutes a pass at 4 threads and 21 GB, reroutes neighbours and clock wires as it likes, and
+twice stopped on a pin without an access point (DRT-1231) on nets that the patch did not touch.
+``detail.tcl`` instead reads the patched database's DEF in a scratch session, takes the old
+wires off the touched nets, and makes every other net special with its wires as fixed special
+shapes, rect for rect and via for via, so that the router can route only the touched nets and
+must keep clear of every old wire. A held wire on M1, V1 or M2 over a new cell would leave the
+cell's pins without access, so such nets (neighbours) are routed again too; a net that a router
+marker names would be freed on a second attempt (up to three). The router runs at most 24
+iterations. ``wires.tcl`` writes each routed net's wire op by op (the database's wire decoder;
+a rectangle's offsets come from the wire's raw data, since the decoder gives them only through
+output arguments), and ``splice.tcl`` writes them into the patched database with the wire
+encoder. ``netlist.py wires`` then compares the DEF of the spliced database with the scratch
+session's DEF net for net, and every other net's wire with the start's.
+
+**Open: the held wires' rules.** The router does not check corner spacing, end-of-line
+keep-out and end-of-line spacing against special-net shapes, so the scratch session reported
+0 markers while the spliced database breaks those rules between new and held wires: 430
+markers in the router's own rule check of the spliced database (``check_drc.tcl``), 428 in
+sign-off's routing check and 170 in its DRC deck (run 15). The stage now runs that rule check
+after each splice (``netlist.py markers``) and routes the held nets it names again, up to four
+attempts; on run 15's patch the second attempt gave 627 markers naming 502 more nets, so this
+does not converge. Held nets left as ordinary routed nets without guides were reworked by the
+router as on the whole database (DRT-1231 on an untouched pin). ``ECO_HOLD_OBSTRUCT`` adds
+every held shape as a routing obstruction as well, so that the router's rules see it; see
+``runs/r15_eco_development.rst`` for its result. Until one of these holds, the ECO's
+routing and drc checks fail.
+
+Results (run 15, on run 13's database)
+--------------------------------------
 
 Registers whose next state differs (cone: cells in the fan-in cone of D in the patched
 synthesis, up to registers, ports and macros):
@@ -90,87 +159,43 @@ register                                 reason                            cone 
 ======================================== ================================= ============
 
 9,950 points were compared: 120 registers differ, 3 are new, none is removed, and no macro,
-clock gate or port point differs.
+clock gate or port point differs. ``eco1-check`` proves the patched database (buffers included)
+equal to the patched synthesis at all 9,953 points except the 16 ``scan_out`` ports, which the
+chains drive.
 
 ======================================= ===========
-patch                                   count
+patch                                   run 15
 ======================================= ===========
 cells copied from the new cones         466
 old nets used in the cones              163
 registers rewired (D)                   120
 registers added                         3
-cells added                             469
+repair buffers                          28
+cells added                             497
 cells swept                             367
-fill cells displaced                    1,340
-nets touched (new and changed)          901
+fill cells displaced                    1,481
+nets touched by the patch               929
+neighbours routed again                 277
+nets routed in the scratch session      1,206
+router markers                          0 (one attempt, 24 iterations at most)
+nets whose wires changed or are new     1,203 (706 changed, 497 new)
+other nets whose wires changed          0
 ======================================= ===========
 
-No start cell moved (checked cell by cell against the start). The three new registers are on
+No start cell moved or was resized. The three new registers are on
 ``clknet_leaf_121_clock_trunk_regs`` and follow ``u_egress/flit_error`` on chain 11, which
-grows from 548 to 551 registers and becomes inverting. ``eco1-check`` proves the patched
-database equal to the patched synthesis at all 9,953 points except the 16 ``scan_out`` ports,
-which the chains drive.
+grows from 548 to 551 registers and becomes inverting.
 
-Global route of the 901 touched nets (432 of them lose their old wires) took under a minute
-with no overflow on any layer, 15,536 um of wire. Timing on the start's SPEF with the touched
-nets from the global routes, one corner and mode a session:
+Global route of the 929 touched nets: no overflow, 15,683 um. Timing with the merged SPEF, one
+corner and mode a session: the design's worst setup and hold equal the start's in all four
+(SS func +5.86 ps setup, +11.70 ps hold; FF func +5.82 ps hold; FF shift +3.43 ps hold in this
+harness), the worst slew stays 0.3186 ns at SS, and through the patch's cells setup is +271 ps
+at SS and hold +34.6 ps at FF.
 
-=============== ============= ============= ================================
-corner, mode    setup worst   hold worst    note
-=============== ============= ============= ================================
-SS func         +5.86 ps      +11.70 ps     start and patch equal
-SS shift        +4376.5 ps    +16.75 ps     start and patch equal
-FF func         +333.4 ps     +5.82 ps      start and patch equal
-FF shift        +4595.8 ps    +3.43 ps      start and patch equal
-=============== ============= ============= ================================
-
-The worst slew is 0.3186 ns at SS on ``_53039_/Y`` (limit 0.32), as at the start. Through the
-patch's own cells the worst setup slack is +566 ps at SS and the worst hold slack +42.0 ps at SS
-and +12.9 ps at FF. Note that this harness reads hold 2 to 6 ps below sign-off on the start
-itself (sign-off: +14.0 ps at SS and +8.9 ps at FF in func, +9.2 ps at FF in shift), while
-setup matches (+5.9 ps). Sign-off reads its own copy of the sequential Liberty, which this
-harness does not.
-
-An incremental global route in its own session (``global_route -start_incremental``, the wires
-destroyed, the pins reconnected, ``-end_incremental``) rerouted no net (GRT-0009, 0 nets),
-because the router marks nets dirty only from edits made inside the session. A plain
-``global_route`` on the patched database routes exactly the nets without wires and counts every
-other wire as used track, which is what the stage needs, so ``route.tcl`` runs that.
-
-Later stages
-------------
-
-Repair on the patch. The patch's own paths have margin at global route, so repair may not be
-needed. Where it is, every start instance and every untouched net is set ``dont_touch`` first,
-so that ``repair_design`` (slew, capacitance) and ``repair_timing`` (setup, then hold one corner
-at a time, as the flow does) act only on the touched nets. The start already sits at 0.319 ns
-of slew, so a repair margin on the whole design would rework hundreds of old nets. New buffers
-are legalised with the start cells locked and the fill in the way recorded, as in the patch.
-
-Threshold-voltage swaps elsewhere. Misses outside the patch, after the patch is extracted, are
-mended by the flow's own ECO pass (``flow/eco.tcl``, ``ECO_PASS`` = EXTRACT, WC, BC, SHIFT_WC,
-SHIFT_BC, CHECK) run with ``FLOW_BUILD`` in an ECO folder that holds the routed patch as
-``route.odb``. Swaps keep every footprint and wire, so the placement is kept.
-
-Detailed routing. ``eco1-detail`` runs ``detailed_route`` on the global-route database with the
-old wires in place, and compares every net's routing in the DEF with the start's. On run 13's
-database it did not finish. The router sweeps the whole die in every pass, about 30 minutes a
-pass at 4 threads and 21 GB, and found 2,675 markers after the first pass and 403 after the
-second (run 13's own routing: 26,335 and 5,616, then ten more passes to 0). Twice it stopped on
-a pin without an access point (DRT-1231), on nets that the patch did not touch:
-``u_regs/g_circuit[23].base[4]`` SE after 12 minutes, and ``u_regs/g_circuit[25].base[6]`` D
-in the third pass of the second attempt. The target takes such a pin's net out with the patch's
-and tries again, up to three times, but a whole trial can take three to four hours. The trial
-was stopped there, so no count of rerouted nets exists yet. A detailed route that keeps the
-old wires as fixed shapes (the nets the patch left alone made special, in a scratch session
-from the DEF) would confine the router to the 901 touched nets.
-
-Fill and GDS. ``filler_placement`` with the flow's fill cells fills the sites left free, and
-``global_connect`` (with the held cells opened, as in ``flow/finish.tcl``) joins the new cells'
-supplies. The final database is written as ``eco1_final.odb``, and the GDS comes from the
-Makefile's GDS recipe with ``FLOW_BUILD`` pointing at the ECO's folder.
-
-Sign-off. ``signoff/sesia_fcp_eco1.toml`` reads ``1_synth.v`` and ``eco1_final.odb``. Its
-``[frozen]`` section must list under ``except`` the swept cells (``eco1_removed.txt``), the
-displaced fill (``eco1_fill_removed.txt``), the new fill, and the three new registers, which
-join the clock tree.
+The scratch session took 29 minutes at 4 threads beside another 11-thread run (pin access
+4 minutes, 0 markers after the stubborn-tile iterations), and 15.8 GB at its peak. Its
+result breaks rules against held wires (above), and the ECO's sign-off failed on routing,
+drc and equiv (``runs/r15_eco_development.rst``). Repair on
+extracted parasitics (``final/reports/eco_*.rpt``): SS func setup +5.77 ps and hold +11.18 ps,
+FF func hold +9.20 ps, SS shift hold +16.70 ps, FF shift hold +7.20 ps, no miss, so no swap was
+made. The stages from the patch to the GDS took about 55 minutes.

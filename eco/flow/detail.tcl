@@ -105,6 +105,7 @@ proc over_new_cell {x1 y1 x2 y2} {
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set obstruct [info exists ::env(ECO_HOLD_OBSTRUCT)]
 set held 0
 set held_shapes 0
 set held_vias 0
@@ -160,10 +161,19 @@ foreach net [$block getNets] {
       lassign $shape - via x y
       odb::dbSBox_create $swire $via $x $y NONE
       incr held_vias
+      if {$obstruct} {
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+          odb::dbObstruction_create $block $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
+      }
     } else {
       lassign $shape - layer x1 y1 x2 y2
       odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
       incr held_shapes
+      if {$obstruct} { odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2 }
     }
   }
   odb::dbWire_destroy $wire

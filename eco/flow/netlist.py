@@ -891,6 +891,83 @@ def wires(arguments):
         raise SystemExit(f"wires: {len(untouched)} nets changed that the scratch session did not route")
 
 
+
+# Register names
+
+INSTANCE = re.compile(r"^(\s+\S+\s+\\)(\S+?)(\$_[A-Z0-9_]+_)(\s+\()", re.M)
+
+
+def align(arguments):
+    """Gives each register of the patched synthesis that the start's synthesis
+    also has its start name. Yosys's type suffix follows the inferred reset
+    (close_owed[5]$_SDFFE_PP0P_ becomes $_SDFFE_PN0P_), while the patched
+    database keeps the start's instance names, so sign-off's equivalence check
+    could not pair them. Only instance names change."""
+    start = {}
+    for match in INSTANCE.finditer(open(arguments.start).read()):
+        start.setdefault(match.group(2), set()).add(match.group(3))
+    text = open(arguments.new).read()
+    renamed = []
+
+    def rename(match):
+        base, suffix = match.group(2), match.group(3)
+        if base in start and suffix not in start[base]:
+            if len(start[base]) != 1:
+                raise SystemExit(f"align: {base} has {len(start[base])} suffixes in the start")
+            old = next(iter(start[base]))
+            renamed.append(f"{base}{suffix} -> {base}{old}")
+            return match.group(1) + base + old + match.group(4)
+        return match.group(0)
+    text = INSTANCE.sub(rename, text)
+    with open(arguments.out, "w") as out:
+        out.write(text)
+    with open(arguments.report, "w") as out:
+        out.write(f"# Registers of {arguments.new} renamed to the start's names ({arguments.start})\n")
+        out.write(f"renamed {len(renamed)}\n")
+        out.write("".join(f"  {line}\n" for line in renamed))
+    print(f"align: {len(renamed)} registers renamed")
+
+
+
+# Markers of the rule check on the spliced database
+
+def markers(arguments):
+    """Reads drt::check_drc's report of the spliced database. A marker between
+    a routed net and a held one means that the scratch session's router did not
+    see that rule against the held wire (special shapes are exempt from some
+    rules, corner spacing among them), so the held net is named to be routed
+    again. Markers between routed nets and those that name no routed net are
+    counted and left: on run 15 sign-off's routing check flagged none of them
+    (50 and 768), only the 430 between a routed and a held net."""
+    rerouted = {line.strip().replace("\\", "") for line in open(arguments.rerouted) if line.strip()}
+    counts = {"held": 0, "routed": 0, "other": 0}
+    named = set()
+    current = None
+    for line in open(arguments.report):
+        if line.startswith("violation type"):
+            current = line.split(":", 1)[1].strip()
+        elif line.strip().startswith("srcs:"):
+            nets = [token[4:] for token in line.split()[1:] if token.startswith("net:")]
+            routed = [net for net in nets if net.replace("\\", "") in rerouted]
+            held = [net for net in nets if net.replace("\\", "") not in rerouted]
+            if routed and held:
+                counts["held"] += 1
+                named.update(held)
+            elif routed:
+                counts["routed"] += 1
+            else:
+                counts["other"] += 1
+    with open(arguments.out, "a") as out:
+        out.write("".join(f"{net}\n" for net in sorted(named)))
+    summary = (f"rule check: {counts['held']} markers between a routed and a held net ({len(named)} held nets named), "
+               f"{counts['routed']} between routed nets, {counts['other']} naming no routed net")
+    print(summary)
+    with open(arguments.summary, "a") as out:
+        out.write(summary + "\n")
+    if counts["held"]:
+        raise SystemExit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -911,13 +988,19 @@ def main():
     command = commands.add_parser("plan")
     for option in ("--start", "--old", "--new", "--diff", "--work", "--plan", "--report"):
         command.add_argument(option, required=True)
+    command = commands.add_parser("markers")
+    for option in ("--report", "--rerouted", "--out", "--summary"):
+        command.add_argument(option, required=True)
+    command = commands.add_parser("align")
+    for option in ("--start", "--new", "--out", "--report"):
+        command.add_argument(option, required=True)
     command = commands.add_parser("spef")
     command.add_argument("--spef", required=True)
     command.add_argument("--nets", required=True, nargs="+")
     command.add_argument("--out", required=True)
     command.add_argument("--extra")
     arguments = parser.parse_args()
-    {"diff": diff, "check": check, "plan": plan, "spef": spef, "wires": wires}[arguments.command](arguments)
+    {"diff": diff, "check": check, "plan": plan, "spef": spef, "wires": wires, "align": align, "markers": markers}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

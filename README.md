@@ -31,6 +31,7 @@ is empty.
 |---|---|---|---|
 | 1.0 | 7b9af7f (the commit run 11 was built from) | run 11 | not signed off (hold, clock-pin slew and signal slew missed) |
 | 1.1 | 4c03fbb, tag `v1.1` | run 14 | SIGNOFF PASS, also with `--release` |
+| 1.2 (first ECO, in progress) | not released | run 15, a development run on release 1.1's database | not signed off: the ECO's sign-off failed on routing, drc and equiv |
 
 | target (the specification's) | measured | from |
 |---|---|---|
@@ -71,10 +72,24 @@ chains) and sign-off's rebuilt check compares them with each build (15 of 15 in 
 Open: mutants 103 and 107 survive and are argued equivalent at the pins, not proved. Known
 weakness of release 1.1: clearing `CTRL.enable` in mid-packet cuts a packet silently
 (specification, Disabling the port in mid-packet). The models' output hold uses the latest
-clock-to-output (integration notes). Release 1.2, a functional ECO that mends the weakness,
-is under way: its rule, model, bench and RTL patch are in (`eco/`, specification section
-Closing packets at a disable; its bench passes with the patch and fails without it), and its
-layout patch, sign-off and release are not done yet.
+clock-to-output (integration notes).
+
+Release 1.2, a functional ECO that mends the weakness, is under way and **not signed off**.
+In: its rule (specification, Closing packets at a disable; interface document), model, bench
+and RTL patch (`eco/`; the bench fails without the patch and passes with it), and the layout
+stages from release 1.1's database to a GDS as make targets (`eco/eco.mk`, notes in
+`eco/flow/README.rst`; specification section Layout of the first ECO, with the patch's
+targets), the ECO's sign-off configuration with its `[frozen]` table and goals, its views in
+`handoff_eco1/`, and `make signoff` running both configurations. Run 15
+(`runs/r15_eco_development.rst`), a development run on run 13's database, which equals
+release 1.1's: 497 cells added, 367 removed, 0 moved, 1,568 nets rerouted; frozen check 7 of
+7; setup +5.77 ps and hold +10.5 ps at sign-off; bench 16 of 16, coverage and mutants pass;
+own checks 10 of 10 (scan shift through the 551 flops of chain 11 among them). Its sign-off
+failed: **routing** and **drc** (the patch's wires break corner-spacing and end-of-line rules
+against held wires, which the router did not apply to them; two ways of mending it were
+tried and did not converge), and **equiv** (register names, since mended; 2 check-bit
+registers then stay undecided by the sign-off's proof, while the project's own proof of the
+patch proves them). The release run of 1.2 has not been made.
 
 ## Tools
 
@@ -87,14 +102,15 @@ platform as installed there, Verilator 5, Icarus Verilog, and for the models the
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the four-state check, synthesis and placement, the floorplan and SLVT checks (each with its failing case), and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the four-state check, release 1.2's bench on the patched sources, synthesis and placement, the floorplan and SLVT checks (each with its failing case), and `signoff run --early` on the placed database |
 | `make bench`, `make verify` | `signoff run --only lock,design,bench` and the same with coverage and mutants |
 | `make place`, `make cts`, `make route`, `make gds` | the flow to each stage; each stage restarts when its inputs' content changes |
 | `make check-clock-skew`, `make check-scan-shift`, `make check-vt-share` | the project's own checks on the final database and netlist, each with a `-negative` target that must fail |
 | `make views`, `make views-check` | the routed database, LEF, Liberty and plain SDC at SS, TT and FF in both modes, netlists, SPEF, GDS and the pin order in `build/flow/views` with a manifest; read back by OpenROAD and OpenSTA against sign-off's figures and the project's SDCs |
 | `make handoff` | copies the views that integration reads into `handoff/`, after a change that moves them |
 | `make eco-bench`, `make eco-verify` | release 1.2's bench (and coverage and mutants) on release 1.1's sources with the patches in `eco/` |
-| `make signoff` | the flow to GDS, the views, the whole sign-off, and every own check (`make own-checks`) |
+| `make eco1-gds`, `make eco1-signoff` | the first ECO's layout stages from release 1.1's final database to a GDS, and its views, sign-off and own checks (`eco/flow/README.rst`) |
+| `make signoff` | the flow to GDS, the views, release 1.1's whole sign-off and every own check (`make own-checks`), and beside it `make eco1-signoff` (log in `build/eco1-signoff.log`); `SIGNOFF_ARGS=--release` gives both sign-offs the release bars |
 | `make model` | both Murphi models (outside CI, about 5 minutes) |
 
 `build/` holds every result and is never committed.
