@@ -508,9 +508,9 @@ check-scan-shift-final:
 # Continuous integration: every step runs, and the summary line counts them.
 # The sign-off of the sources and the flow steps share nothing, so the two
 # lists run side by side, each in its own order.
-CI_SOURCE_STEPS = verify four-state four-state-negative eco-bench
+CI_SOURCE_STEPS = verify four-state four-state-negative
 CI_FLOW_STEPS = place check-floorplan check-floorplan-negative \
-  check-vt-share-placed check-vt-share-placed-negative early
+  check-vt-share-placed check-vt-share-placed-negative early eco-bench
 
 # $(1) steps, $(2) name of the count; optional $(3) make command for each
 # step, and $(4) prefix of the steps' logs

@@ -1112,9 +1112,10 @@ stage fills the sites that the patch left free.
 
 Open: the router applies neither corner spacing nor the end-of-line rules
 between its new wires and held shapes, so the first trial (run 15) broke them
-at 430 places, and its sign-off failed on routing and DRC. Release 1.2 is not
-signed off until the detailed route of the patch respects every rule against
-the wires it keeps.
+at 430 places, and its sign-off failed on routing and DRC. With every held
+shape also a routing obstruction, which the router does check, 119 were left
+on the same patch. Release 1.2 is not signed off until the detailed route of
+the patch respects every rule against the wires it keeps.
 
 Targets
 ~~~~~~~

@@ -149,8 +149,17 @@ Tried after the run, on the same patch:
 2. The held nets as ordinary routed nets without guides: the router worked on them too
    (pin access on an untouched register, DRT-1231 on ``u_regs/g_circuit[23].base[4]`` SE),
    as on the whole database, and the trial was stopped.
-3. The held wires as special shapes and also as routing obstructions
-   (``ECO_HOLD_OBSTRUCT``): see the end of this record.
+3. The held wires as special shapes and also as routing obstructions, each held shape on a
+   routing layer once more as an obstruction. The router then applies the rules to them:
+   6,480 markers after its first iteration, 792 after the second, 6 left after 24 (end-of-line
+   keep-out between ``_20139_`` and ``_47199_`` and against an obstruction). The rule check of
+   the spliced database then found 119 markers between a routed and a held net (naming 60
+   held nets; run 15's first routing had 430): end-of-line keep-out 60, corner spacing 42 (M2
+   26, M4 15, M5 1), end-of-line spacing 14 and metal spacing 3, and none of M3's 233 corner
+   spacing markers. The detailed-route stage now adds the obstructions by default and routes
+   again the nets that the router's or the rule check's markers name, up to four attempts; a
+   run of that stage was started on this patch at 04:12 UTC and had not ended when this record
+   was written (see the ECO's notes).
 
 **equiv.** 16 registers of the final netlist had no partner in the patched synthesis, and
 17 registers' next states then differed: Yosys's type suffix of ``close_owed`` changed with

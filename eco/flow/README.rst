@@ -130,10 +130,12 @@ sign-off's routing check and 170 in its DRC deck (run 15). The stage now runs th
 after each splice (``netlist.py markers``) and routes the held nets it names again, up to four
 attempts; on run 15's patch the second attempt gave 627 markers naming 502 more nets, so this
 does not converge. Held nets left as ordinary routed nets without guides were reworked by the
-router as on the whole database (DRT-1231 on an untouched pin). ``ECO_HOLD_OBSTRUCT`` adds
-every held shape as a routing obstruction as well, so that the router's rules see it; see
-``runs/r15_eco_development.rst`` for its result. Until one of these holds, the ECO's
-routing and drc checks fail.
+router as on the whole database (DRT-1231 on an untouched pin). Every held shape on a routing
+layer is now also a routing obstruction (``ECO_HOLD_SPECIAL_ONLY`` leaves them out), and the
+router applies the rules to those: on run 15's patch it ended with 6 markers of its own, and
+the rule check of the spliced database found 119 between a routed and a held net instead of
+430. Whether the attempts then converge to none has not been seen yet. Until they do, the
+ECO's routing and drc checks fail.
 
 Results (run 15, on run 13's database)
 --------------------------------------

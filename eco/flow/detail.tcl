@@ -105,7 +105,12 @@ proc over_new_cell {x1 y1 x2 y2} {
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set obstruct [info exists ::env(ECO_HOLD_OBSTRUCT)]
+# Each held shape on a routing layer is also a routing obstruction: the router
+# leaves corner spacing and the end-of-line rules unchecked against special-net
+# shapes (run 15: 430 markers in the rule check of the spliced database), and
+# applies them to obstructions (119 on the same patch). ECO_HOLD_SPECIAL_ONLY
+# leaves the obstructions out, as run 15 first routed.
+set obstruct [expr {![info exists ::env(ECO_HOLD_SPECIAL_ONLY)]}]
 set held 0
 set held_shapes 0
 set held_vias 0
