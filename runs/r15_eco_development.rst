@@ -157,9 +157,11 @@ Tried after the run, on the same patch:
    held nets; run 15's first routing had 430): end-of-line keep-out 60, corner spacing 42 (M2
    26, M4 15, M5 1), end-of-line spacing 14 and metal spacing 3, and none of M3's 233 corner
    spacing markers. The detailed-route stage now adds the obstructions by default and routes
-   again the nets that the router's or the rule check's markers name, up to four attempts; a
-   run of that stage was started on this patch at 04:12 UTC and had not ended when this record
-   was written (see the ECO's notes).
+   again the nets that the router's or the rule check's markers name, up to four attempts. A
+   run of that stage on this patch (started 04:12 UTC, 8 threads): attempt 1 left the same 6
+   router markers; attempt 2, with the nets they name routed too, left 0 router markers and
+   112 rule-check markers between a routed and a held net, naming 60 more held nets. That is
+   little better than attempt 1's 119, and the run was stopped there with the session.
 
 **equiv.** 16 registers of the final netlist had no partner in the patched synthesis, and
 17 registers' next states then differed: Yosys's type suffix of ``close_owed`` changed with

@@ -134,8 +134,9 @@ router as on the whole database (DRT-1231 on an untouched pin). Every held shape
 layer is now also a routing obstruction (``ECO_HOLD_SPECIAL_ONLY`` leaves them out), and the
 router applies the rules to those: on run 15's patch it ended with 6 markers of its own, and
 the rule check of the spliced database found 119 between a routed and a held net instead of
-430. Whether the attempts then converge to none has not been seen yet. Until they do, the
-ECO's routing and drc checks fail.
+430. A second attempt, with the nets that the router's 6 markers named routed too, left 112,
+naming 60 more held nets, so the attempts converge slowly if at all. Until the rule check
+finds none, the ECO's routing and drc checks fail.
 
 Results (run 15, on run 13's database)
 --------------------------------------
