@@ -75,10 +75,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n half_rst_n qtr_rs
 # A reset pin may change at any time. In functional mode it reaches only the D
 # input of the first flop of its domain's synchronizer, and both assertion and
 # release pass both flops, so every register behind sees the reset change on
-# its own clock edge and that path is timed normally. The pin to first-flop
-# wire is bounded to one core cycle, without clock latency, so that a
-# reset asserted on all three pins together is taken by all three domains
-# within the same core cycle.
+# its own clock edge and that path is timed normally. The wire from each pin
+# to its synchronizer's first flop is bounded to one core cycle, without clock
+# latency, so that the pin's change reaches that flop within one core cycle.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n half_rst_n qtr_rst_n}]
 # The first flop may sample a changing pin in any cycle and resolves through
 # the second, so the pin has no hold relation to any clock.

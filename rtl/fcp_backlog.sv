@@ -10,6 +10,7 @@ module fcp_backlog #(
   input  logic                  clk_core,
   input  logic                  clk_half,
   input  logic                  core_rst_n,
+  input  logic                  core_ports_rst_n,
   input  logic                  half_rst_n,
   input  logic                  core_even,
   input  logic                  cfg_enable,
@@ -104,6 +105,8 @@ module fcp_backlog #(
   logic [6:0]          choice_index;
   logic                choice_valid;
 
+  logic [8:0]          choice_pending_odd;
+
   function automatic logic [CIRCUITS-1:0] first_from(
     input logic [CIRCUITS-1:0] request,
     input logic [CIRCUITS-1:0] start
@@ -118,10 +121,23 @@ module fcp_backlog #(
     return request & (~request + CIRCUITS'(1));
   endfunction
 
-  always_ff @(posedge clk_core) begin
+  // The flags follow the counts in the same cycle, and the circuit being sent takes its count
+  // after the send (what is left above 15), so that the next choice never goes to a circuit
+  // that this send empties. read_issue's credit is left out of that count because it comes late
+  // from the charge loop, and that circuit is then seen at the next choice.
+  logic sending;
+
+  assign sending = traffic_ready && choice_valid;
+
+  always_comb begin
     for (int c = 0; c < CIRCUITS; c++) begin
-      has_credit[c] <= pending[c] != 9'd0;
-      urgent[c] <= pending[c][8:3] != 6'd0;
+      if (sending && choice[c]) begin
+        has_credit[c] = choice_pending_odd[8:4] != 5'd0;
+        urgent[c] = (choice_pending_odd[8:5] != 4'd0) || (choice_pending_odd[4:0] >= 5'd23);
+      end else begin
+        has_credit[c] = pending[c] != 9'd0;
+        urgent[c] = pending[c][8:3] != 6'd0;
+      end
     end
   end
 
@@ -174,8 +190,6 @@ module fcp_backlog #(
   // The chosen circuit's count is registered in the odd cycle, with that cycle's return
   // folded in, because the CIRCUITS-to-1 read and the send arithmetic do not fit in the even
   // cycle together. Only returns change a count in odd cycles, and a walk never overlaps a send.
-  logic [8:0] choice_pending_odd;
-
   always_ff @(posedge clk_core) begin
     if (!core_even) begin
       choice_pending_odd <= choice_pending + ((return_valid && return_circuit == choice_index) ? {2'd0, return_count} : 9'd0);
@@ -236,7 +250,7 @@ module fcp_backlog #(
   // circuit and count too, which must be 0 whenever noc_credit_valid is.
   logic staging_send;
 
-  assign staging_send = staging_valid && core_rst_n;
+  assign staging_send = staging_valid && core_ports_rst_n;
 
   always_ff @(posedge clk_half) begin
     if (!half_rst_n) begin
@@ -246,7 +260,7 @@ module fcp_backlog #(
       noc_credit_count <= '0;
     end else begin
       noc_credit_valid <= staging_send;
-      noc_credit_clear <= staging_clear && core_rst_n;
+      noc_credit_clear <= staging_clear && core_ports_rst_n;
       noc_credit_circuit <= staging_send ? staging_circuit : 7'd0;
       noc_credit_count <= staging_send ? staging_count : 4'd0;
     end

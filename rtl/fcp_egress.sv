@@ -187,6 +187,8 @@ module fcp_egress #(
   logic         flit_eop;
   logic [4:0]   flit_bytes;
   logic         flit_error;
+  logic         flit_tag_double;
+  logic         flit_final;
   logic         flit_last;
   logic         discard_next;
 
@@ -210,11 +212,16 @@ module fcp_egress #(
     flit_eop <= flit_last && word_eop;
     flit_bytes <= (flit_last && word_eop) ? word_bytes : 5'd31;
     flit_error <= word_double;
+    flit_tag_double <= word_tag_double;
+    flit_final <= flit_last;
   end
 
   // Cut packets
   // open: the circuit's last flit on the pins did not end its packet.
   // broken: the rest of the circuit's packet is discarded up to its end flit.
+  // A tag with an uncorrectable error gives no start or end that we can trust. Such a word never
+  // ends a discard, and when it is sent its last flit ends the packet at the MAC and the rest of
+  // the packet is discarded. A discard also ends ahead of a word whose tag marks a start.
   // close_owed: the MAC still needs the close flit of a packet whose start has left.
   logic [CIRCUITS-1:0] open;
   logic [CIRCUITS-1:0] broken;
@@ -224,6 +231,9 @@ module fcp_egress #(
   logic                send_data;
   logic                send_close;
   logic                flit_ends_broken;
+  logic                flit_ends;
+  logic                flit_breaks;
+  logic                word_starts;
   logic                same_circuit;
 
   always_comb begin
@@ -239,10 +249,14 @@ module fcp_egress #(
 
   // The flit behind this one reads the broken flag a cycle early, so it takes this flit's own
   // update when both belong to one circuit.
+  assign flit_ends = flit_eop && !flit_tag_double;
   assign flit_ends_broken = flit_valid && !flit_close && (dropped || flit_discard);
+  assign flit_breaks = flit_valid && !flit_close && flit_tag_double && flit_final;
+  assign word_starts = !word_second && word_sop && !word_tag_double;
   assign same_circuit = flit_circuit == word_circuit;
-  assign discard_next = word_valid && !word_close && cfg_enable
-                        && ((flit_ends_broken && same_circuit) ? !flit_eop : |(broken & word_select));
+  assign discard_next = word_valid && !word_close && cfg_enable && !word_starts
+                        && ((flit_ends_broken && same_circuit) ? !flit_ends
+                            : (flit_breaks && same_circuit) || (|(broken & word_select)));
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CIRCUITS; c++) begin
@@ -259,11 +273,12 @@ module fcp_egress #(
         if (flit_valid && flit_select[c] && !flit_close) begin
           if (dropped) begin
             open[c] <= 1'b0;
-            broken[c] <= !flit_eop;
+            broken[c] <= !flit_ends;
           end else if (flit_discard) begin
-            broken[c] <= !flit_eop;
+            broken[c] <= !flit_ends;
           end else begin
-            open[c] <= !flit_eop;
+            open[c] <= flit_tag_double ? !flit_final : !flit_eop;
+            broken[c] <= flit_tag_double && flit_final;
           end
         end
       end
@@ -286,7 +301,7 @@ module fcp_egress #(
       mac_flit <= send_data ? flit_data : 256'd0;
       mac_circuit <= (send_data || send_close) ? flit_circuit : 7'd0;
       mac_sop <= send_data && flit_sop;
-      mac_eop <= (send_data && flit_eop) || send_close;
+      mac_eop <= (send_data && (flit_eop || (flit_tag_double && flit_final))) || send_close;
       mac_bytes <= send_data ? flit_bytes : 5'd0;
       mac_error <= (send_data && flit_error) || send_close;
       event_lost_flit <= flit_valid && !flit_close && dropped;

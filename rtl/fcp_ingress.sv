@@ -6,6 +6,7 @@ module fcp_ingress #(
   input  logic                  clk_core,
   input  logic                  half_rst_n,
   input  logic                  core_rst_n,
+  input  logic                  core_ports_rst_n,
   input  logic                  core_even,
 
   input  logic                  noc_valid,
@@ -57,7 +58,7 @@ module fcp_ingress #(
       noc_ready <= 1'b0;
       input_valid <= 1'b0;
     end else begin
-      noc_ready <= traffic_ready && core_rst_n;
+      noc_ready <= traffic_ready && core_ports_rst_n;
       input_valid <= noc_valid && noc_ready;
     end
   end

@@ -101,6 +101,7 @@ module fcp_pacing #(
   end
 
   // Refill of the next circuit in turn, prepared a cycle ahead
+  // The reset holds the refill at circuit 0, so its operands are prepared during the reset too.
   logic [CIRCUITS-1:0] refill_select;
   logic [CIRCUITS-1:0] refill_select_d;
   logic [7:0]          next_rate;
@@ -110,7 +111,7 @@ module fcp_pacing #(
   logic signed [9:0]   headroom;
   logic                refill_match;
 
-  assign refill_select_d = {refill_select[CIRCUITS-2:0], refill_select[CIRCUITS-1]};
+  assign refill_select_d = rst_n ? {refill_select[CIRCUITS-2:0], refill_select[CIRCUITS-1]} : CIRCUITS'(1);
 
   always_comb begin
     next_rate = '0;
@@ -122,11 +123,7 @@ module fcp_pacing #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refill_select <= CIRCUITS'(1);
-    end else begin
-      refill_select <= refill_select_d;
-    end
+    refill_select <= refill_select_d;
   end
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module fcp_regs #(
   input  logic                  test_mode,
   input  logic                  core_even,
   input  logic                  core_rst_n,
+  input  logic                  core_ports_rst_n,
   input  logic                  half_rst_n,
   input  logic                  chip_rst_n,
 
@@ -110,6 +111,7 @@ module fcp_regs #(
   logic [15:0] read_address;
 
   logic        write_ack;
+  logic        write_applied;
   logic [1:0]  write_result;
   logic        read_ack;
   logic [1:0]  read_result;
@@ -119,7 +121,7 @@ module fcp_regs #(
   logic        accept_allowed;
 
   // Core reset holds new transactions off but leaves one in flight waiting for its response
-  assign accept_allowed = core_rst_n && !recovering;
+  assign accept_allowed = core_ports_rst_n && !recovering;
 
   always_ff @(posedge clk_half) begin
     if (!half_rst_n) begin
@@ -377,9 +379,28 @@ module fcp_regs #(
     end
   end
 
-  // Engine sequence
+  // A write stays applied through a core reset, which does not clear the clk_half request. The
+  // engine answers such a write after the reset instead of running it again, because a CTRL.swap
+  // or INJECT write must take effect exactly once. A calendar write counts from its request,
+  // since the calendar is not reset by the core reset.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n || !chip_rst_n) begin
+    if (!write_request) begin
+      write_applied <= 1'b0;
+    end else if (core_rst_n && chip_rst_n && op_write) begin
+      if (engine_state == ENGINE_CHECK && !address_error && !refuse_next && !is_calendar) begin
+        write_applied <= 1'b1;
+      end
+      if (engine_state == ENGINE_EXECUTE && is_calendar && !address_error && !refuse) begin
+        write_applied <= 1'b1;
+      end
+    end
+  end
+
+  // Engine sequence
+  // The chip reset always comes with the core reset, which alone clears the handshake here, so
+  // that write_ack and read_ack change only at the end of an even cycle.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
       engine_state <= ENGINE_IDLE;
       cal_request <= 1'b0;
       write_ack <= 1'b0;
@@ -394,7 +415,11 @@ module fcp_regs #(
       end
       case (engine_state)
         ENGINE_IDLE: begin
-          if (write_request && !write_ack) begin
+          if (write_request && !write_ack && write_applied) begin
+            op_write <= 1'b1;
+            op_result <= RESP_OKAY;
+            engine_state <= ENGINE_FINISH;
+          end else if (write_request && !write_ack) begin
             op_write <= 1'b1;
             op_address <= write_address;
             op_data <= write_data;

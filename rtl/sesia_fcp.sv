@@ -128,6 +128,32 @@ module sesia_fcp #(
     .rst_n_sync (chip_rst_n_sync)
   );
 
+  // Core reset steps
+  // A core register that clk_half registers read may only change at the end of an even cycle,
+  // where no clk_half edge falls, and so may the port gate. The gate therefore steps on even
+  // cycles and the logic reset follows at the next clk_half edge, so that registers clear at
+  // the edge after it. The ports are closed by then, and no transfer completes into a core
+  // that is already in reset.
+  logic core_ports_step;
+  logic core_logic_step;
+  logic core_ports_rst_n;
+  logic core_logic_rst_n;
+
+  always_ff @(posedge clk_root) begin
+    if (core_even) begin
+      core_ports_step <= core_rst_n_sync;
+    end
+  end
+
+  always_ff @(posedge clk_root) begin
+    if (!core_even) begin
+      core_logic_step <= core_ports_step;
+    end
+  end
+
+  assign core_ports_rst_n = test_mode ? core_rst_n_sync : core_ports_step;
+  assign core_logic_rst_n = test_mode ? core_rst_n_sync : core_logic_step;
+
   // Configuration and status
   logic                  advertise_done;
   logic                  traffic_ready;
@@ -174,7 +200,8 @@ module sesia_fcp #(
     .clk_half             (clk_half),
     .test_mode            (test_mode),
     .core_even            (core_even),
-    .core_rst_n           (core_rst_n_sync),
+    .core_rst_n           (core_logic_rst_n),
+    .core_ports_rst_n     (core_ports_rst_n),
     .half_rst_n           (half_rst_n_sync),
     .chip_rst_n           (chip_rst_n_sync),
     .axi_awvalid          (axi_awvalid),
@@ -312,7 +339,8 @@ module sesia_fcp #(
     .clk_half        (clk_half),
     .clk_core        (clk_root),
     .half_rst_n      (half_rst_n_sync),
-    .core_rst_n      (core_rst_n_sync),
+    .core_rst_n      (core_logic_rst_n),
+    .core_ports_rst_n(core_ports_rst_n),
     .core_even       (core_even),
     .noc_valid       (noc_valid),
     .noc_ready       (noc_ready),
@@ -348,7 +376,7 @@ module sesia_fcp #(
     .CIRCUITS(CIRCUITS)
   ) u_queue_manager (
     .clk             (clk_root),
-    .rst_n           (core_rst_n_sync),
+    .rst_n           (core_logic_rst_n),
     .core_even       (core_even),
     .cfg_enable      (cfg_enable),
     .ring_base       (ring_base),
@@ -386,7 +414,7 @@ module sesia_fcp #(
 
   fcp_packet_buffer u_packet_buffer (
     .clk          (clk_root),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (core_logic_rst_n),
     .core_even    (core_even),
     .write_enable (write_enable),
     .write_address(write_address),
@@ -405,7 +433,7 @@ module sesia_fcp #(
     .CIRCUITS(CIRCUITS)
   ) u_pacing (
     .clk              (clk_root),
-    .rst_n            (core_rst_n_sync),
+    .rst_n            (core_logic_rst_n),
     .core_even        (core_even),
     .cfg_enable       (cfg_enable),
     .token_rate       (token_rate),
@@ -432,7 +460,8 @@ module sesia_fcp #(
   ) u_backlog (
     .clk_core          (clk_root),
     .clk_half          (clk_half),
-    .core_rst_n        (core_rst_n_sync),
+    .core_rst_n        (core_logic_rst_n),
+    .core_ports_rst_n  (core_ports_rst_n),
     .half_rst_n        (half_rst_n_sync),
     .core_even         (core_even),
     .cfg_enable        (cfg_enable),
@@ -457,7 +486,7 @@ module sesia_fcp #(
     .CIRCUITS(CIRCUITS)
   ) u_egress (
     .clk                  (clk_root),
-    .rst_n                (core_rst_n_sync),
+    .rst_n                (core_logic_rst_n),
     .cfg_enable           (cfg_enable),
     .read_issue           (read_issue),
     .read_circuit         (read_circuit),
