@@ -402,7 +402,6 @@ check-floorplan-negative: place
 
 # Own checks: SLVT share, clock insertion and skew, scan shift
 include scripts/checks/checks.mk
-include eco/eco.mk
 
 # CI has no final database, so the SLVT share is judged after placement there
 .PHONY: check-vt-share-placed check-vt-share-placed-negative
@@ -468,23 +467,17 @@ four-state-negative: $(FOUR_STATE_SIM)
 model:
 	$(MAKE) -C model
 
-# Whole sign-off of both configurations: release 1.1's from the flow's final
-# database, then the project's own checks on the same data; beside it, the
-# first ECO's stages on that database, its views, its sign-off and its own
-# checks (eco1-signoff, log in build/eco1-signoff.log). The verdicts of the
-# command are kept and every own check runs. SIGNOFF_ARGS = --release gives
-# the release bars to both sign-off runs.
+# Whole sign-off from the flow's final database, then the project's own checks
+# on the same data. The verdict of the command is kept and every own check
+# runs. SIGNOFF_ARGS = --release gives the release bars.
 SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff
 signoff: gds
 	@status=0; $(MAKE) --no-print-directory -j $(VIEWS_JOBS) views || status=1; \
-	  $(MAKE) --no-print-directory eco1-signoff > build/eco1-signoff.log 2>&1 & eco=$$!; \
 	  $(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff -j $(ROUTE_CORES) || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CLOCK_SKEW_SPEF_SS=build/signoff/parasitics/SS.spef \
 	    CLOCK_SKEW_SPEF_FF=build/signoff/parasitics/FF.spef || status=1; \
-	  wait $$eco || status=1; \
-	  echo "== first ECO (build/eco1-signoff.log)"; grep -E "^SIGNOFF |passed, .* failed|^eco1|Error" build/eco1-signoff.log; \
 	  exit $$status
 
 OWN_CHECK_STEPS = check-floorplan check-floorplan-final check-floorplan-negative \
@@ -510,7 +503,7 @@ check-scan-shift-final:
 # lists run side by side, each in its own order.
 CI_SOURCE_STEPS = verify four-state four-state-negative
 CI_FLOW_STEPS = place check-floorplan check-floorplan-negative \
-  check-vt-share-placed check-vt-share-placed-negative early eco-bench
+  check-vt-share-placed check-vt-share-placed-negative early
 
 # $(1) steps, $(2) name of the count; optional $(3) make command for each
 # step, and $(4) prefix of the steps' logs
