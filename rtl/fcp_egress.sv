@@ -252,7 +252,7 @@ module fcp_egress #(
   assign flit_ends = flit_eop && !flit_tag_double;
   assign flit_ends_broken = flit_valid && !flit_close && (dropped || flit_discard);
   assign flit_breaks = flit_valid && !flit_close && flit_tag_double && flit_final;
-  assign word_starts = !word_second && word_sop && !word_tag_double;
+  assign word_starts = word_sop && !word_tag_double;
   assign same_circuit = flit_circuit == word_circuit;
   assign discard_next = word_valid && !word_close && cfg_enable && !word_starts
                         && ((flit_ends_broken && same_circuit) ? !flit_ends
