@@ -65,14 +65,14 @@
       "+test=workload",
       "+test=reset_core,clear_waiting",
       "+test=reset_half,reset_assert",
-      "+test=reset_qtr",
+      "+test=reset_qtr,reset_edges",
       "+test=reset_min,sync_first",
       "+test=resync",
-      "+test=ecc",
-      "+test=swap",
-      "+test=pacing,credit_order",
+      "+test=ecc,tag_discard",
+      "+test=swap,reset_write",
+      "+test=pacing,credit_order,credit_walk",
       "+test=credits,ring_share",
-      "+test=axi",
+      "+test=axi,reset_pacing",
       "+test=timejump,cut_packet"
     ],
     "timescale": "1ns/1ps"

@@ -117,6 +117,7 @@ module fcp_reference_model;
   // lost boundaries
   bit     breakable [CIRCUIT_NUMBERS];
   int     breakable_words [CIRCUIT_NUMBERS];
+  bit     tag_discard [CIRCUIT_NUMBERS];
   longint lost_edge;
   int     lost_owner;
   bit     lost_active;
@@ -237,6 +238,7 @@ module fcp_reference_model;
       flit_position[c] = 0;
       breakable[c] = 0;
       breakable_words[c] = 0;
+      tag_discard[c] = 0;
       last_flit_edge[c] = -100000;
     end
     armed_ecc = ECC_CLEAN;
@@ -410,6 +412,7 @@ module fcp_reference_model;
       packets[open_id[c]].eop_edge = clock_edge;
       open_packet[c] = 0;
       open_words[c] = 0;
+      discard_after_tag(c);
     end
     return 1;
   endfunction
@@ -676,6 +679,7 @@ module fcp_reference_model;
 
   // A packet that lost words after its start is closed by one flit with mac_eop and mac_error.
   // Its data and byte count are not defined, so only the flags tell it from the packet's own flits.
+  // The last flit of a word with an uncorrectable tag carries the same flags and ends its packet.
   function automatic bit closes_cut_packet(int c, logic [255:0] flit, bit sop, bit eop, bit error);
     word_t head;
     bit    head_ends;
@@ -684,7 +688,7 @@ module fcp_reference_model;
     head = pending[c][0];
     if (!packets[head.packet].started || packets[head.packet].broken)
       return 0;
-    head_ends = head.eop && flit_position[c] + 1 == word_flits(head);
+    head_ends = (head.eop || head.ecc == ECC_BAD_TAG) && flit_position[c] + 1 == word_flits(head);
     return !(head_ends && flit_matches(head, flit_position[c], flit));
   endfunction
 
@@ -847,7 +851,9 @@ module fcp_reference_model;
         fail($sformatf("circuit %0d flit at edge %0d: mac_eop %0d, expected %0d", c, clock_edge, eop, expected_eop));
       if (bytes != expected_bytes)
         fail($sformatf("circuit %0d flit at edge %0d: mac_bytes %0d, expected %0d", c, clock_edge, bytes, expected_bytes));
-    end
+    end else if (flit_position[c] + 1 == word_flits(word) && eop !== 1'b1)
+      fail($sformatf("circuit %0d flit at edge %0d: last flit of a word with an uncorrectable tag has mac_eop %0d",
+                     c, clock_edge, eop));
     if (error !== need_error)
       fail($sformatf("circuit %0d flit at edge %0d: mac_error %0d, expected %0d", c, clock_edge, error, need_error));
 
@@ -856,7 +862,40 @@ module fcp_reference_model;
     packets[id].started = 1;
     packets[id].sent_flits++;
     last_flit_tag_bad = word.ecc == ECC_BAD_TAG;
-    advance(c);
+
+    if (word.ecc == ECC_BAD_TAG && flit_position[c] + 1 == word_flits(word)) begin
+      advance(c);
+      tag_discard[c] = 1;
+      discard_after_tag(c);
+    end else
+      advance(c);
+  endfunction
+
+  // The last flit of a word with an uncorrectable tag ends its packet at the MAC. The egress then
+  // discards words up to and including the first one whose tag marks an end, or up to a word
+  // whose tag marks a start, which is sent. A tag with an uncorrectable error marks neither.
+  function automatic void discard_after_tag(int c);
+    while (tag_discard[c] && pending[c].size() > 0) begin
+      word_t word = pending[c][0];
+      bit trusted = word.ecc != ECC_BAD_TAG;
+      if (packets[word.packet].state == PACKET_DROPPED || packets[word.packet].state == PACKET_TRUNCATED) begin
+        void'(pending[c].pop_front());
+        continue;
+      end
+      if (word.sop && trusted) begin
+        tag_discard[c] = 0;
+        break;
+      end
+      // the egress sees only committed words
+      if (packets[word.packet].state == PACKET_OPEN)
+        break;
+      void'(pending[c].pop_front());
+      flit_position[c] = 0;
+      if (word.eop && trusted)
+        tag_discard[c] = 0;
+      if (pending[c].size() == 0 || pending[c][0].packet != word.packet)
+        packets[word.packet].state = PACKET_DONE;
+    end
   endfunction
 
   // Words of committed packets that must still leave

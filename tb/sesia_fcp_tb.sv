@@ -483,6 +483,7 @@ module sesia_fcp_tb;
   int         generator_max_words;
   int         generator_bytes [SENDER_CIRCUITS];
   longint     words_sent;
+  longint     last_word_edge;
   bit         measure_on;
   longint     ingress_window_first;
   longint     ingress_window_last;
@@ -554,6 +555,7 @@ module sesia_fcp_tb;
     if (!bus_word.probe)
       void'(send_queue[bus_word.circuit].pop_front());
     words_sent++;
+    last_word_edge = core_edge;
     if (measure_on && core_edge > ingress_window_first && core_edge <= ingress_window_last)
       ingress_words++;
     bus_valid = 0;
@@ -624,15 +626,15 @@ module sesia_fcp_tb;
   //--------------------------------------------------------------------------
   // Every packet on the mac_ pins starts with mac_sop and ends with mac_eop, and one that lost
   // words ends with mac_error (the model judges which packets lost words). A word whose tag
-  // had a double error has no defined framing, so it leaves its packet open to the next start.
+  // had a double error has no defined start, and the last flit of it ends its packet.
   bit mac_open [128];
   bit mac_tainted [128];
   int mac_cut_by_disable;
 
   function automatic void mac_framing(int c, bit sop, bit eop, bit error, bit tag_bad);
     if (tag_bad) begin
-      mac_open[c] = 1;
-      mac_tainted[c] = 1;
+      mac_open[c] = !eop;
+      mac_tainted[c] = !eop;
       return;
     end
     if (sop) begin
@@ -700,6 +702,7 @@ module sesia_fcp_tb;
   int axi_timeout_half_cycles;
   longint last_bresp_edge;
   longint last_aw_edge;
+  longint last_ar_edge;
   longint last_core_reset_edge;
 
   // One process per direction serves requests, so the transaction code is built once
@@ -873,6 +876,7 @@ module sesia_fcp_tb;
       if (axi_arvalid && sample_arready === 1'b1) begin
         address_done = 1;
         address_edge = core_edge;
+        last_ar_edge = core_edge;
         axi_arvalid = 0;
       end
       if (address_done && sample_rvalid !== 1'b1 && core_edge == address_edge + 18 &&
@@ -1137,12 +1141,14 @@ module sesia_fcp_tb;
     if (qtr)
       qtr_rst_n = 0;
 
-    // First clk_half edge at which the readies must be 0: clk_half edge 3 for the half reset, the
-    // first clk_half edge after clk_core edge 2 for the core reset
+    // Last clk_half edge at which a ready may still complete a transfer: clk_half edge 3 for the
+    // half reset. The core reset closes the ports at the first clk_half edge after clk_core edge 3,
+    // which is edge 4 when edge 2 is a clk_half edge and edge 5 otherwise, and the core logic
+    // clears its registers one core edge later.
     half_block_edge = core_edge + ((bench_phase % 2 == 0) ? 6 : 5);
-    core_block_edge = core_edge + ((bench_phase % 2 == 0) ? 4 : 3);
+    core_block_edge = core_edge + ((bench_phase % 2 == 0) ? 4 : 5);
     if (core && half && qtr) begin
-      pending_chip_edge = core_edge + 3;
+      pending_chip_edge = core_block_edge + 1;
       phase_locked = 0;
       phase_check_on = 0;
       tracker_locked = 0;
@@ -1154,7 +1160,7 @@ module sesia_fcp_tb;
       if (half)
         pending_half_edge = half_block_edge;
       if (core)
-        pending_core_edge = core_edge + 3;
+        pending_core_edge = core_block_edge + 1;
     end
     if (half)
       pending_abort_edge = half_block_edge;
@@ -1177,8 +1183,9 @@ module sesia_fcp_tb;
       qtr_reset_on = 1;
   endtask
 
-  // Each internal reset acts two edges of its own clock after the pin. The model follows at
-  // that point, so flits and words of the cycles between still count.
+  // Each internal reset acts two edges of its own clock after the pin, and the core logic at the
+  // edge after the ports close. The model follows at that point, so flits and words of the cycles
+  // between still count.
   longint pending_chip_edge;
   longint pending_core_edge;
   longint pending_half_edge;
@@ -1705,6 +1712,110 @@ module sesia_fcp_tb;
     finish_run();
   endtask
 
+  // Core resets that fall with an AXI read and a word on the bus, once with clk_core edge 2 after
+  // the fall a clk_half edge and once not. The ports close at the first clk_half edge after core
+  // edge 3, the close edge, which is edge 4 or 5. A ready that is 1 before it still completes a
+  // transfer at it, and no transfer completes after it until the re-advertise has finished. A
+  // write put on the bus two core edges before the close edge is taken at it in the second case
+  // and refused until the re-advertise in the first.
+  task automatic run_reset_edges();
+    int sink;
+    longint fall_edge;
+    longint close_edge;
+    longint release_edge;
+    longint clear_edge;
+    longint words_at_close;
+    logic [31:0] identity;
+    int read_response;
+    int write_response;
+    bit read_done;
+    bit write_done;
+    int waited;
+    chip_reset(40);
+    select_circuits(3, 1, 1);
+    configure_port(2, 8, 16, 32, 64);
+    enable_port(1);
+    sink = 20;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      // words to a circuit without a ring need no credit, so noc_valid stays 1
+      while (!ready_expected)
+        @(half_tick);
+      for (int i = 0; i < 300; i++)
+        queue_word(sink, 1, 1, 63, 1);
+      wait_half(4);
+      if (parity == 1)
+        @(core_tick);
+      fall_edge = core_edge;
+      close_edge = fall_edge + (parity == 0 ? 4 : 5);
+
+      read_done = 0;
+      fork
+        begin
+          axi_read(ADDR_ID, identity, read_response);
+          read_done = 1;
+        end
+      join_none
+      assert_resets(1, 0, 0);
+      while (core_edge < close_edge - (parity == 0 ? 2 : 4))
+        @(core_tick);
+      write_done = 0;
+      fork
+        begin
+          axi_write(addr_pace(30), 32'h0000_0905, write_response);
+          write_done = 1;
+        end
+      join_none
+
+      while (core_edge < close_edge)
+        @(core_tick);
+      if (last_word_edge != close_edge)
+        fail($sformatf("core reset falling after edge %0d: last word taken at edge %0d, expected one at the close edge %0d",
+                       fall_edge, last_word_edge, close_edge));
+      words_at_close = words_sent;
+
+      wait_core(CORE_RESET_CYCLES - (close_edge - fall_edge));
+      if (read_done || write_done)
+        fail($sformatf("an AXI response during the core reset that fell after edge %0d", fall_edge));
+      release_resets();
+      release_edge = core_edge;
+      waited = 0;
+      while (!ready_expected && waited < 200) begin
+        @(half_tick);
+        waited++;
+        if (!ready_expected && words_sent != words_at_close)
+          fail($sformatf("core reset falling after edge %0d: a word taken at edge %0d, after the close edge %0d",
+                         fall_edge, core_edge, close_edge));
+        words_at_close = words_sent;
+      end
+      clear_edge = last_clear_edge;
+      wait (read_done);
+      wait (write_done);
+
+      // The core logic leaves reset at the clk_half edge after the port gate, and the clear is on
+      // the pins from the second clk_half edge after that, counting the release edge itself
+      $display("BENCH INFO core reset falling after edge %0d: read taken at %0d, write at %0d, clear at %0d after the release at %0d",
+               fall_edge, last_ar_edge, last_aw_edge, clear_edge, release_edge);
+      if (clear_edge != release_edge + (parity == 0 ? 8 : 9))
+        fail($sformatf("noc_credit_clear at edge %0d after the core reset pin rose after edge %0d, expected edge %0d",
+                       clear_edge, release_edge, release_edge + (parity == 0 ? 8 : 9)));
+      if (read_response != RESP_OKAY || identity !== {16'h5EF0, 8'h00, 8'(model.circuits)})
+        fail($sformatf("ID read across the core reset: response %0d, data %h", read_response, identity));
+      if (last_ar_edge != (parity == 0 ? close_edge : close_edge - 2))
+        fail($sformatf("ID read taken at edge %0d, expected edge %0d", last_ar_edge,
+                       parity == 0 ? close_edge : close_edge - 2));
+      if (write_response != RESP_OKAY)
+        fail($sformatf("PACE write across the core reset: response %0d", write_response));
+      if (parity == 0 ? last_aw_edge <= clear_edge : last_aw_edge != close_edge)
+        fail($sformatf("PACE write taken at edge %0d, expected %s", last_aw_edge,
+                       parity == 0 ? "after the re-advertise" : $sformatf("at the close edge %0d", close_edge)));
+      expect_register(addr_pace(30), 32'hFFFF, 32'h0905);
+      send_queue[sink].delete();
+    end
+    drain(3000);
+    finish_run();
+  endtask
+
   // Chip reset leaves the configuration cleared and the phase unlocked
   task automatic recover_chip(int phase_offset);
     traffic(0);
@@ -1904,10 +2015,13 @@ module sesia_fcp_tb;
     inject_case(2, 12, 0, 0, model.ECC_FIXED, a, 1, 10);
     inject_case(2, 30, 0, 0, model.ECC_CLEAN, b, 2, 63);
 
-    // every tag and check bit, alone and as the second of a pair in its lane
+    // every tag and check bit, alone and as the second of a pair in its lane. The egress discards
+    // the words behind a word with an uncorrectable tag up to the next start, so a clean packet
+    // follows each one.
     for (int bit_number = 0; bit_number < 21; bit_number++) begin
       inject_quick(2, bit_number, 0, 0, model.ECC_FIXED, a);
       inject_quick(2, (bit_number + 1) % 21, 1, bit_number, model.ECC_BAD_TAG, b);
+      queue_packet(b, 1, 63);
     end
     for (int bit_number = 0; bit_number < 64; bit_number++) begin
       inject_quick(1, bit_number, 0, 0, model.ECC_FIXED, a);
@@ -2038,6 +2152,68 @@ module sesia_fcp_tb;
     finish_run();
   endtask
 
+  // A CTRL write of enable and swap whose address handshake comes 10 core cycles before boundary
+  // 255, with a core reset falling offset core edges after the handshake. The write must take
+  // effect exactly once, so the active calendar has changed once when the next epoch has begun.
+  task automatic run_reset_write();
+    int length;
+    logic [31:0] status;
+    logic active_before;
+    longint launch_edge;
+    int response;
+    bit write_done;
+    select_circuits(2, 3, 4);
+    bring_up(2, 8, 16, 32, 64, 32, 16);
+    length = slot_length();
+
+    // The other calendar is filled in two parts from slot 0, so the tracker stays in written slots
+    jump_time((longint'(epoch_now() + 1) * 256) * length);
+    write_calendar_range(0, 15, 0);
+    jump_time((longint'(epoch_now() + 1) * 256) * length);
+    write_calendar_range(240, 255, 0);
+    calendar_both_written = 1;
+
+    for (int offset = 0; offset < 8; offset++) begin
+      jump_time((longint'(epoch_now() + 1) * 256 + 248) * length);
+      @(half_tick);
+      read_register(ADDR_STATUS, status);
+      active_before = status[0];
+
+      // awvalid goes up at a clk_half edge 14 core edges before boundary 255, and the slave takes
+      // the address four edges later
+      wait_slot_edge(epoch_now(), 254, 4 * length - 14);
+      launch_edge = core_edge;
+      write_done = 0;
+      fork
+        begin
+          axi_write(ADDR_CTRL, 32'h3, response);
+          write_done = 1;
+        end
+      join_none
+      wait_core(4 + offset);
+      assert_resets(1, 0, 0);
+      wait_core(CORE_RESET_CYCLES);
+      release_resets();
+      wait (write_done);
+      if (response != RESP_OKAY)
+        fail($sformatf("CTRL write across a core reset %0d edges after its address: response %0d", offset, response));
+      @(half_tick);
+      wait_clear(600);
+
+      // A swap applied before the reset has happened at this boundary 255, and one applied after
+      // it happens at the next
+      jump_time((longint'(epoch_now()) * 256 + 248) * length);
+      wait_slot_edge(epoch_now() + 1, 2, 0);
+      read_register(ADDR_STATUS, status);
+      $display("BENCH INFO CTRL.swap address taken %0d core edges before boundary 255, core reset %0d edges later: STATUS.active %0d before, %0d after",
+               launch_edge + 14 - last_aw_edge, offset, active_before, status[0]);
+      if (status[0] === active_before || status[1] !== 1'b0)
+        fail($sformatf("one CTRL.swap write with a core reset %0d edges after its address: STATUS.active %0d before and %0d after, swap_pending %0d",
+                       offset, active_before, status[0], status[1]));
+    end
+    finish_run();
+  endtask
+
   // Token buckets against short packets of one and two flits
   task automatic check_rate(int c, longint flits, int window, int rate, int burst);
     longint expected;
@@ -2123,6 +2299,44 @@ module sesia_fcp_tb;
     wait_core(2048);
     check_rate(single, circuit_flits[single] - start[0], 2048, 2, 8);
     drain(6000);
+    finish_run();
+  endtask
+
+  // Tokens of circuit 0 after a core reset, read as soon as noc_ready is back. Circuit 1 has a
+  // higher rate, so a refill of circuit 0 that took circuit 1's settings would show.
+  task automatic run_reset_pacing();
+    chip_reset(40);
+    enable_port(1);
+    for (int kind = 0; kind < 2; kind++) begin
+      int rate;
+      int refills;
+      int waited;
+      longint release_edge;
+      logic [31:0] stat;
+      rate = kind == 0 ? 1 : 0;
+      set_pace(0, rate, kind == 0 ? 60 : 50);
+      set_pace(1, kind == 0 ? 200 : 7, kind == 0 ? 255 : 50);
+      wait_core(4 * model.circuits);
+      @(core_tick);
+      assert_resets(1, 0, 0);
+      wait_core(CORE_RESET_CYCLES);
+      release_resets();
+      release_edge = core_edge;
+      waited = 0;
+      while (!ready_expected && waited < 1000) begin
+        @(half_tick);
+        waited++;
+      end
+      read_register(addr_stat(0), stat);
+
+      // circuit 0 is refilled at most once in every CIRCUITS core cycles
+      refills = int'((core_edge - release_edge) / model.circuits) + 1;
+      $display("BENCH INFO STAT[0] reads %0d tokens %0d core cycles after the core reset, rate %0d",
+               stat[23:16], core_edge - release_edge, rate);
+      if (int'(stat[23:16]) > rate * refills)
+        fail($sformatf("STAT[0] reads %0d tokens %0d core cycles after a core reset, at most %0d refills of rate %0d",
+                       stat[23:16], core_edge - release_edge, refills, rate));
+    end
     finish_run();
   endtask
 
@@ -2538,76 +2752,162 @@ module sesia_fcp_tb;
     finish_run();
   endtask
 
+  // Returns after a re-advertise walk, judged from the pending counts that the walk set. Circuits
+  // with 8 or more pending credits are served first, and within each class the turn goes to the
+  // next circuit after the one served last, round robin by circuit number. Each return carries
+  // all pending credits of its circuit or 15, and returns follow in consecutive clk_half cycles
+  // while any credit is pending, since nothing else holds them back after a walk.
+  task automatic check_walk_returns(string walk, int pending [128]);
+    int previous;
+    for (int i = 0; i < return_circuits.size(); i++) begin
+      int c = return_circuits[i];
+      int urgent_circuit = -1;
+      int expected = -1;
+      for (int x = 0; x < model.circuits; x++)
+        if (pending[x] >= 8 && urgent_circuit < 0)
+          urgent_circuit = x;
+      if (c >= model.circuits || pending[c] == 0) begin
+        fail($sformatf("%s: return %0d is for circuit %0d, which has nothing pending", walk, i, c));
+        return;
+      end
+      if (urgent_circuit >= 0 && pending[c] < 8) begin
+        fail($sformatf("%s: return %0d is for circuit %0d with %0d pending while circuit %0d has %0d",
+                       walk, i, c, pending[c], urgent_circuit, pending[urgent_circuit]));
+        return;
+      end
+      if (i > 0) begin
+        for (int step = 1; step <= model.circuits && expected < 0; step++) begin
+          int x = (previous + step) % model.circuits;
+          if (urgent_circuit >= 0 ? pending[x] >= 8 : pending[x] > 0)
+            expected = x;
+        end
+        if (c != expected) begin
+          fail($sformatf("%s: return %0d is for circuit %0d, round robin after circuit %0d gives circuit %0d",
+                         walk, i, c, previous, expected));
+          return;
+        end
+        if (return_edges[i] != return_edges[i - 1] + 2)
+          fail($sformatf("%s: %0d idle clk_half cycles between the returns of circuits %0d and %0d while credits were pending",
+                         walk, (return_edges[i] - return_edges[i - 1]) / 2 - 1, previous, c));
+      end
+      if (return_counts[i] != (pending[c] > 15 ? 15 : pending[c]))
+        fail($sformatf("%s: circuit %0d got %0d credits in one return with %0d pending", walk, c, return_counts[i], pending[c]));
+      pending[c] -= return_counts[i];
+      previous = c;
+    end
+    for (int c = 0; c < model.circuits; c++)
+      if (pending[c] > 0) begin
+        fail($sformatf("%s: circuit %0d still has %0d credits pending after %0d returns", walk, c, pending[c],
+                       return_circuits.size()));
+        return;
+      end
+  endtask
+
+  // Records the returns that follow a walk until the ring sizes are back with the sender
+  task automatic watch_walk_returns(int kind);
+    int expected;
+    int returned;
+    longint deadline;
+    expected = 0;
+    foreach (active_circuits[i])
+      expected += model.ring_size[active_circuits[i]];
+    return_edges.delete();
+    return_circuits.delete();
+    return_counts.delete();
+    return_watch_on = 1;
+    case (kind)
+      0: enable_port(1);
+      1: begin
+        @(core_tick);
+        assert_resets(1, 0, 0);
+        wait_core(CORE_RESET_CYCLES);
+        release_resets();
+      end
+      default: begin
+        @(core_tick);
+        assert_resets(0, 1, 0);
+        wait_core(HALF_RESET_CYCLES);
+        release_resets();
+      end
+    endcase
+    deadline = core_edge + 4 * (model.circuits + 8) + 400;
+    do begin
+      @(half_tick);
+      returned = 0;
+      foreach (return_counts[i])
+        returned += return_counts[i];
+    end while (returned < expected && core_edge < deadline);
+    wait_half(8);
+    return_watch_on = 0;
+  endtask
+
+  function automatic string walk_name(int layout, int kind);
+    string walk;
+    if (kind == 0)
+      walk = "enable";
+    else if (kind == 1)
+      walk = "core reset";
+    else
+      walk = "half reset";
+    return $sformatf("layout %0d, %s", layout, walk);
+  endfunction
+
   // Return order after an enable, with every ring below 8 words so that no circuit is urgent.
   // Each ring circuit must get its whole ring back in one return, in round-robin order and in
   // consecutive clk_half cycles, since a turn given to a circuit with nothing pending wastes a
   // cycle of the credit output. Each circuit is left without a ring in two of the three layouts.
-  task automatic check_return_order(int layout);
-    int ring_circuits [$];
-    int next;
-    int position;
-    foreach (active_circuits[i])
-      if (model.ring_size[active_circuits[i]] > 0)
-        ring_circuits.push_back(active_circuits[i]);
-    if (return_circuits.size() != ring_circuits.size()) begin
-      fail($sformatf("layout %0d: %0d credit returns after the enable, expected one for each of %0d rings",
-                     layout, return_circuits.size(), ring_circuits.size()));
-      return;
-    end
-    position = -1;
-    foreach (ring_circuits[i])
-      if (ring_circuits[i] == return_circuits[0])
-        position = i;
-    if (position < 0) begin
-      fail($sformatf("layout %0d: first return is for circuit %0d, which has no ring", layout, return_circuits[0]));
-      return;
-    end
-    foreach (return_circuits[i]) begin
-      next = ring_circuits[(position + i) % ring_circuits.size()];
-      if (return_circuits[i] != next)
-        fail($sformatf("layout %0d: return %0d is for circuit %0d, round robin gives circuit %0d",
-                       layout, i, return_circuits[i], next));
-      else if (return_counts[i] != model.ring_size[next])
-        fail($sformatf("layout %0d: circuit %0d got %0d credits in one return, its ring holds %0d",
-                       layout, next, return_counts[i], model.ring_size[next]));
-      if (i > 0 && return_edges[i] != return_edges[i - 1] + 2)
-        fail($sformatf("layout %0d: %0d idle clk_half cycles between the returns of circuits %0d and %0d while credits were pending",
-                       layout, (return_edges[i] - return_edges[i - 1]) / 2 - 1, return_circuits[i - 1], return_circuits[i]));
-    end
-  endtask
-
   task automatic run_credit_order();
     chip_reset(40);
     select_circuits(0, 1, model.circuits);
     for (int layout = 0; layout < 3; layout++) begin
-      int expected;
-      int returned;
-      longint deadline;
       ring_override.delete();
-      expected = 0;
-      for (int c = 0; c < model.circuits; c++) begin
+      for (int c = 0; c < model.circuits; c++)
         ring_override[c] = (c % 3 == layout) ? 1 + (c / 3) % 7 : 0;
-        expected += ring_override[c];
-      end
       if (layout > 0)
         enable_port(0);
       configure_port(2, 8, 0, 32, 64);
+      watch_walk_returns(0);
+      check_walk_returns(walk_name(layout, 0), model.ring_size);
+    end
+    drain(4000);
+    finish_run();
+  endtask
 
-      return_edges.delete();
-      return_circuits.delete();
-      return_counts.delete();
-      return_watch_on = 1;
-      enable_port(1);
-      deadline = core_edge + 4 * (model.circuits + 8) + 400;
-      do begin
-        @(half_tick);
-        returned = 0;
-        foreach (return_counts[i])
-          returned += return_counts[i];
-      end while (returned < expected && core_edge < deadline);
-      wait_half(8);
-      return_watch_on = 0;
-      check_return_order(layout);
+  // Return order after each kind of walk with urgent circuits. The last circuit is written last by
+  // the walk, so its count must already steer the first choice after the clear. Rings of more than
+  // 22 words stay urgent after their first return, so the turn must move on between them.
+  task automatic run_credit_walk();
+    int last;
+    int layouts [3][int];
+    chip_reset(40);
+    last = model.circuits - 1;
+    layouts[0][last] = 8;
+    layouts[0][3] = 1;
+    layouts[1][last] = 26;
+    layouts[1][10] = 24;
+    layouts[1][20] = 4;
+    for (int c = 1; c < model.circuits; c += 3)
+      layouts[2][c] = (c % 2 == 1) ? 8 + (c * 5) % 13 : 1 + (c / 3) % 7;
+    layouts[2][last] = 17;
+
+    for (int layout = 0; layout < 3; layout++) begin
+      active_circuits.delete();
+      ring_override.delete();
+      for (int c = 0; c < model.circuits; c++)
+        if (layouts[layout].exists(c) || model.ring_size[c] > 0) begin
+          active_circuits.push_back(c);
+          ring_override[c] = layouts[layout].exists(c) ? layouts[layout][c] : 0;
+        end
+      if (layout > 0)
+        enable_port(0);
+      configure_port(2, 8, 0, 32, 64);
+      watch_walk_returns(0);
+      check_walk_returns(walk_name(layout, 0), model.ring_size);
+      for (int kind = 1; kind < 3; kind++) begin
+        wait_core(100);
+        watch_walk_returns(kind);
+        check_walk_returns(walk_name(layout, kind), model.ring_size);
+      end
     end
     drain(4000);
     finish_run();
@@ -2746,6 +3046,96 @@ module sesia_fcp_tb;
     end
     drain(8000);
     $display("BENCH INFO %0d packets cut, %0d of them closed with mac_eop and mac_error", model.cut_packets, model.closed_packets);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Words whose tag has an uncorrectable error
+  //--------------------------------------------------------------------------
+  // Two tag bits flipped: the end bit with a valid-bytes bit, and two valid-bytes bits
+  localparam logic [31:0] INJECT_TAG_END = 32'h8090_2408;
+  localparam logic [31:0] INJECT_TAG_BYTES = 32'h8090_2809;
+
+  // Word bad_word of a packet of the given length takes the injection, and a 2-word packet follows.
+  // With jump set, the boundary after the packet's first flit is lost, so the word is among the
+  // rest of a cut packet that the egress discards. Its end bit cannot be trusted, so the discard
+  // runs on to the packet's last word and stops ahead of the next start. Without the jump the
+  // word is sent, its last flit ends the packet and the words behind it are discarded.
+  task automatic tag_case(int c, int words, int bad_word, logic [31:0] inject, bit jump);
+    int length;
+    int packet_id;
+    int follow_id;
+    longint deadline;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    length = slot_length();
+    jump_time((longint'(epoch_now() + 1) * 256 + 2) * length);
+    read_register(ADDR_LOST_FLITS, lost_before);
+
+    // the INJECT write goes while the ingress is quiet, so the injected word is the next one written
+    for (int i = 1; i <= words; i++) begin
+      if (i == bad_word) begin
+        while (!sender_idle())
+          @(half_tick);
+        write_register(ADDR_INJECT, inject, RESP_OKAY);
+        model.arm_injection(model.ECC_BAD_TAG);
+      end
+      queue_word(c, i == 1, i == words, 63, 0);
+    end
+    queue_packet(c, 2, 63);
+    while (!sender_idle())
+      @(half_tick);
+    follow_id = model.next_packet_id - 1;
+    packet_id = follow_id - 1;
+
+    // Once the first flit has left, the count jumps by 9 one clk_qtr cycle before the next boundary
+    if (jump) begin
+      longint boundary;
+      deadline = core_edge + 2000;
+      while (model.packets[packet_id].sent_flits == 0 && core_edge < deadline)
+        @(core_tick);
+      boundary = ((time_sample_count >> model.slot_shift) + 1) << model.slot_shift;
+      if (edge_of_count(boundary) - 10 <= core_edge)
+        boundary += length;
+      jump_before_boundary(boundary, 1, boundary + 8);
+    end
+    wait_delivered(3000);
+    read_register(ADDR_LOST_FLITS, lost_after);
+
+    $display("BENCH INFO circuit %0d, %0d-word packet with an uncorrectable tag on word %0d (INJECT %h), jump %0d: %0d flits, closed %0d, next %0d flits, %0d lost flits",
+             c, words, bad_word, inject, jump, model.packets[packet_id].sent_flits, model.packets[packet_id].closed,
+             model.packets[follow_id].sent_flits, lost_after[15:0] - lost_before[15:0]);
+    if (jump) begin
+      if (!model.packets[packet_id].closed)
+        fail($sformatf("packet %0d was cut after its first flit had left, but was not closed (%0d flits)",
+                       packet_id, model.packets[packet_id].sent_flits));
+      // Only flits of reads in flight toward the lost boundary count, and the discarded rest does not
+      if (lost_after[15:0] == lost_before[15:0] || int'(lost_after[15:0] - lost_before[15:0]) > 2 * model.LOST_WORD_WINDOW)
+        fail($sformatf("LOST_FLITS went from %0d to %0d at one lost boundary", lost_before[15:0], lost_after[15:0]));
+    end else begin
+      if (model.packets[packet_id].sent_flits != 2 * bad_word)
+        fail($sformatf("packet %0d left %0d flits, expected the %0d of its words up to the one with the uncorrectable tag",
+                       packet_id, model.packets[packet_id].sent_flits, bad_word));
+      if (lost_after[15:0] != lost_before[15:0])
+        fail($sformatf("LOST_FLITS went from %0d to %0d without a lost boundary", lost_before[15:0], lost_after[15:0]));
+    end
+    if (model.packets[follow_id].sent_flits != 4 || model.packets[follow_id].state != model.PACKET_DONE)
+      fail($sformatf("packet %0d after the word with the uncorrectable tag left %0d of its 4 flits",
+                     follow_id, model.packets[follow_id].sent_flits));
+  endtask
+
+  task automatic run_tag_discard();
+    int c;
+    select_circuits(5, 1, 1);
+    c = active_circuits[0];
+    bring_up(2, 32, 40, 64, 255, 64, 0);
+    tag_case(c, 32, 20, INJECT_TAG_END, 1);
+    tag_case(c, 32, 32, INJECT_TAG_END, 1);
+    tag_case(c, 12, 6, INJECT_TAG_END, 0);
+    tag_case(c, 12, 6, INJECT_TAG_BYTES, 0);
+    expect_counter(ADDR_ECC_UNCORRECTED, model.ecc_uncorrected, "ECC_UNCORRECTED");
+    jump_time((longint'(epoch_now() + 1) * 256 + 2) * slot_length());
+    drain(4000);
     finish_run();
   endtask
 
@@ -3112,6 +3502,7 @@ module sesia_fcp_tb;
     generator_min_words = 1;
     generator_max_words = 8;
     words_sent = 0;
+    last_word_edge = 0;
     measure_on = 0;
     ingress_window_first = 0;
     ingress_window_last = 0;
@@ -3128,6 +3519,7 @@ module sesia_fcp_tb;
     axi_timeout_half_cycles = 400;
     last_bresp_edge = 0;
     last_aw_edge = 0;
+    last_ar_edge = 0;
     write_request = 0;
     write_request_address = '0;
     write_request_data = '0;
@@ -3278,6 +3670,31 @@ module sesia_fcp_tb;
         watchdog_cycles = 30000;
         watchdog_deadline = core_edge + watchdog_cycles;
         run_credit_order();
+      end
+      "reset_write": begin
+        watchdog_cycles = 20000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_reset_write();
+      end
+      "reset_pacing": begin
+        watchdog_cycles = 10000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_reset_pacing();
+      end
+      "credit_walk": begin
+        watchdog_cycles = 20000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_credit_walk();
+      end
+      "tag_discard": begin
+        watchdog_cycles = 20000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_tag_discard();
+      end
+      "reset_edges": begin
+        watchdog_cycles = 10000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_reset_edges();
       end
       "reset_assert": begin
         watchdog_cycles = 60000;
