@@ -114,10 +114,10 @@ one of them fail.
        (``scripts/checks/clock_skew.tcl``), insertion and skew after the
        clock tree at SS and FF in ``func`` and ``shift``.
        ``make check-clock-skew-negative`` must fail.
-     - fails on run 7 (routed, extracted): ``clk_core`` 468.9 ps and
-       152.1 ps of skew at SS, set by the gated configuration subtrees that
-       routing detoured; ``clk_half`` 367.0 ps, ``clk_qtr`` 327.7 ps,
-       crossings 38.7 to 59.6 ps. Open.
+     - passes on release 1.1 (run 14, routed, with sign-off's SPEF) at SS:
+       ``clk_core`` 329.7 ps of insertion and 60.9 ps of skew,
+       ``clk_half`` 333.9 ps, ``clk_qtr`` 300.1 ps, crossings -51.3 to
+       25.9 ps, and the negative case fails. Closed by run 14.
    * - R8
      - At 54% with about 6,000 um2 of cells the core is about 111 x 223 um.
        A column of 84 + 84 + 42 = 210 um leaves 3 to 11 um at the north,
@@ -145,10 +145,11 @@ one of them fail.
        simulation of the stitched netlist, ``make check-scan-shift``, which
        must fail under ``make check-scan-shift-negative-swap`` and
        ``make check-scan-shift-negative-flag``.
-     - scan shift passes on the final netlist of run 7, and both negative
-       targets fail as they must. Shift skew fails on run 7 (152.1 ps at
-       SS, 148.4 ps at FF), set by the same gated subtrees as R7, and
-       shift-mode hold misses by 72.0 ps at FF on 22 scan inputs. Open.
+     - passes on release 1.1 (run 14): shift skew 62.2 ps at SS and 37.9 ps
+       at FF, shift-mode hold +15.6 ps at SS, +12.1 ps at TT and +9.2 ps at
+       FF in sign-off, scan shift through all 16 chains on the stitched and
+       final netlists, and both negative targets fail as they must. Closed
+       by run 14.
    * - R10
      - The charge loop was given 700 ps. Clock-to-output 65, 64-to-1 mux
        200, compare, decrement, refill and clamp 300 to 450, write-back 120

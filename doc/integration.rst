@@ -361,9 +361,11 @@ After the chip reset the bring-up order is:
 
 A reset of one domain alone keeps the configuration and the calendars, so no
 software step is needed after it. The port re-advertises its credits on its
-own after a core or half reset. An AXI transaction cut by a half reset must
-be started again. A core reset cuts a packet that has already started on the
-``mac_`` pins with neither ``mac_eop`` nor ``mac_error``, and the next flit of
+own after a core or half reset. An AXI transaction cut by a half reset is
+lost, and a write among them may already have been applied. The master starts
+it again after the reset, except a ``CTRL.swap`` write, which it repeats only
+if ``STATUS.swap_pending`` reads 0 and ``STATUS.active`` is unchanged. A core
+reset cuts a packet that has already started on the ``mac_`` pins with neither ``mac_eop`` nor ``mac_error``, and the next flit of
 that circuit carries ``mac_sop``, so the MAC must treat a core reset as the
 end of every packet in flight.
 
@@ -372,6 +374,11 @@ the same way, and the MAC cannot see that bit. Software must let the
 circuits drain before it disables the port, or the MAC must treat the
 disable like a core reset (Sesia-FCP specification, section Disabling the
 port in mid-packet).
+
+A word whose tag has an uncorrectable error ends its packet at the MAC. Every
+flit of it carries ``mac_error``, its last flit carries ``mac_eop``, and the
+rest of the packet is discarded. The MAC therefore sees no flit without a
+preceding ``mac_sop`` unless the flit carries ``mac_error``.
 
 
 Power

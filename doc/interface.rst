@@ -392,10 +392,13 @@ Resets
 Each of ``core_rst_n``, ``half_rst_n`` and ``qtr_rst_n`` may change at any
 time and passes a two-flop synchronizer on its own clock, for the assertion
 as well as the release. Every internal reset therefore changes only at an edge
-of its own clock, two edges after the pin. All three low together form the
-chip reset, which has its own synchronizer on ``clk_core``. The logic uses
-synchronous resets from the synchronizer outputs. Test mode bypasses the
-synchronizers. The clocks must run during a reset: ``clk_core`` at its pin,
+of its own clock, two edges after the pin. The core reset then takes two more
+steps, each at the end of an even ``clk_core`` cycle (an edge that is not a
+``clk_half`` edge): the first closes the ports, and the second, two
+``clk_core`` edges later, resets the core logic. All three low together form
+the chip reset, which has its own synchronizer on ``clk_core``. The logic uses
+synchronous resets from these signals. Test mode bypasses the synchronizers
+and the steps. The clocks must run during a reset: ``clk_core`` at its pin,
 and the divided clocks from the free-running divider.
 
 .. list-table::
@@ -407,7 +410,7 @@ and the divided clocks from the free-running divider.
      - Internal reset follows the pin by
    * - ``core_rst_n``
      - 34
-     - 2 ``clk_core`` edges
+     - 2 ``clk_core`` edges (the core logic 5 or 6)
    * - ``half_rst_n``
      - 36
      - 2 ``clk_half`` edges
@@ -423,9 +426,11 @@ After a chip reset the port holds all three domains in reset until the first
 cycles, counted from the edge at which ``phase_locked`` rises. Each domain
 then leaves reset through its synchronizer. Until then every ready output is
 0, and no credit, clear or flit leaves the port. For example, with the chip
-reset released at edge r and the pulse sampled at edge n > r, ``phase_locked``
-rises at edge n+1, the hold ends at edge n+41, the core domain leaves reset
-after edge n+43 and the re-advertise sequence follows. A reset of one domain
+reset released at edge r (the second ``clk_core`` edge that samples a reset
+pin high) and the pulse sampled at edge n >= r, ``phase_locked``
+rises at edge n+1, the hold ends at edge n+41, the core synchronizer releases
+at edge n+43, the core logic leaves reset after edge n+46 and the
+re-advertise sequence follows. A reset of one domain
 alone does not wait for a pulse.
 
 What each reset clears
@@ -441,7 +446,7 @@ What each reset clears
    * - ``core_rst_n``
      - ring pointers, open-packet flags, single-flit flags, buffer read and
        write pipelines, tokens, pending credits, egress, the counters
-       ``DROPS`` to ``LOST_FLITS``
+       ``DROPS`` to ``LOST_FLITS``, ``INJECT`` (its fields and armed bit)
      - configuration (``CTRL``, ``CONFIG``, ``RING``, ``PACE``), calendar
        contents and selection, divider phase and lock, ``SYNC_MISS``
    * - ``half_rst_n``
@@ -466,38 +471,51 @@ Ports during and after a reset
 
 No port accepts a transfer while the logic behind it is in reset. Because
 the assertion passes the synchronizer, the ports keep working for two edges
-of the domain's own clock after the pin falls. Below, edge k after assertion
+of the domain's own clock after the pin falls, and for a core reset until
+``clk_core`` edge 4 or 5. Below, edge k after assertion
 means the k-th rising edge of the named clock after the pin falls.
 
 * ``core_rst_n`` or ``half_rst_n`` low: ``noc_ready``, ``axi_awready``,
   ``axi_wready`` and ``axi_arready`` are 0 from the first ``clk_half`` edge
-  at which the internal reset is seen until the re-advertise sequence has
-  finished. For ``half_rst_n`` that is ``clk_half`` edge 3, and for
-  ``core_rst_n`` the first ``clk_half`` edge after ``clk_core`` edge 2. A word
-  transferred at an edge before that is counted by the sender, and it is lost
-  unless the core placed it before its internal reset was asserted. The clear
-  that follows makes the sender's credits for lost words void. The open packet
-  is rolled back, and the later words of the packet arrive with no open packet
-  and are dropped, so no fragment of it leaves.
-* ``core_rst_n`` low: ``mac_valid`` is 0 from ``clk_core`` edge 3 after
-  assertion until traffic resumes. At most one credit return may still reach
-  the pins after the internal reset is asserted. It is made void by the clear.
+  at which the reset is seen until the re-advertise sequence has finished. For
+  ``half_rst_n`` that is ``clk_half`` edge 3. For ``core_rst_n`` it is
+  ``clk_core`` edge 4 when ``clk_core`` edge 2 is a ``clk_half`` edge, and
+  edge 5 otherwise. A ready output that is 1 just before that edge can still
+  complete one transfer at it. The core logic clears its registers one
+  ``clk_core`` edge later (edge 5 or 6), so every transfer completes before
+  the core is in reset. A word transferred at an edge before that is counted
+  by the sender, and it is lost unless the core placed it before its logic
+  was reset. The clear that follows makes the sender's credits for lost words
+  void. The open packet is rolled back, and the later words of the packet
+  arrive with no open packet and are dropped, so no fragment of it leaves.
+* ``core_rst_n`` low: ``noc_credit_valid`` and ``noc_credit_clear`` are 0 from
+  the same ``clk_half`` edge as the ready outputs, and ``mac_valid`` is 0 from
+  ``clk_core`` edge 5 or 6 (as the core logic) until traffic resumes. At most
+  one credit return may still reach the pins after the internal reset is
+  asserted. It is made void by the clear. Slots are served again from the
+  first boundary at least 8 core cycles after the release of the core logic,
+  and the rest of the slot running at the release sends nothing.
   A packet of which some flits have already left is cut at the ``mac_`` pins
   with neither ``mac_eop`` nor ``mac_error``, and the next flit of that circuit
   carries ``mac_sop``. The MAC must treat a core reset as the end of every
   packet in flight.
 * ``half_rst_n`` low: ``noc_credit_valid`` and ``noc_credit_clear`` are 0 from
   ``clk_half`` edge 3 after assertion. An AXI transaction in flight is lost,
-  and the master must start it again after the reset.
+  and a write among them may already have been applied. The master starts it
+  again after the reset, except a ``CTRL.swap`` write, which it repeats only
+  if ``STATUS.swap_pending`` reads 0 and ``STATUS.active`` is unchanged.
 * ``qtr_rst_n`` low: from ``clk_qtr`` edge 3 after assertion no slot is served.
   Words already issued toward a slot boundary are dropped at the egress and
-  counted in ``LOST_FLITS``, as for a time-base jump. The ingress, credits and
-  AXI carry on.
+  counted in ``LOST_FLITS``, as for a time-base jump. The running slot is
+  lost as at a jump, with J the ``clk_qtr`` edge 3 after assertion. The
+  ingress, credits and AXI carry on.
 
 The AXI slave is not reset by ``core_rst_n``. A transaction in flight when
 ``core_rst_n`` is asserted gets its response after the reset has ended. A
-write in flight is applied, and it may be applied a second time, with the
-same value, after the reset.
+write in flight is applied exactly once: a write that the core applied before
+its reset is answered after the reset without being applied again, and any
+other is applied after the reset. One ``CTRL.swap`` write therefore gives one
+swap, and one ``INJECT`` write arms one injection.
 
 In the first ``clk_half`` cycle after ``core_rst_n`` or ``half_rst_n`` goes
 high, every ready output is still 0, because the synchronizer holds the reset
@@ -524,10 +542,11 @@ to 1:
    the AXI ready signals follow the protocol, and credits are returned
    normally. No credit is returned between the clear and that point.
 
-The clear is on the pins from the second ``clk_half`` edge after the
-synchronized release. The pending counts are then set one circuit per
+The clear is on the pins from the second ``clk_half`` edge after the internal
+release (for a core reset, the release of the core logic), counting the
+release edge itself when it is a ``clk_half`` edge. The pending counts are then set one circuit per
 ``clk_half`` cycle, so ``noc_ready`` rises about 2 x ``CIRCUITS`` + 6
-``clk_core`` cycles after the synchronized release (84 at ``CIRCUITS`` = 39).
+``clk_core`` cycles after the internal release (84 at ``CIRCUITS`` = 39).
 The clear must be on the pins within ``CIRCUITS`` + 8 ``clk_half`` cycles after
 the reset pin goes high (after a chip reset, after the end of the hold
 described under Resets), and ``noc_ready`` must rise within ``CIRCUITS`` + 8
@@ -547,7 +566,7 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Every register clears at the first edge of its own clock after its internal
-reset is asserted. The internal reset lasts as long as the pin is low, give or
+reset is asserted (for the core, the core logic reset). The internal reset lasts as long as the pin is low, give or
 take one cycle of its own clock, because both of its edges are sampled by the
 synchronizer. The minimum length is set by the cross-domain work that must
 also finish while the reset is held. The other domain must see the reset, and
@@ -618,7 +637,8 @@ with credits alone. The sender must obey these rules:
   taken on the credit that the clear voided.
 
 A word arriving on a circuit without a credit is a fault of the sender, and
-the port behaviour after it is not defined.
+the port behaviour after it is not defined. A word on a circuit that is off or
+out of range needs no credit and is dropped as the Packets table says.
 
 For example, circuit 5 has a 16-word ring and its sender holds a middle word W
 of a packet with ``noc_valid`` = 1 while a core reset keeps ``noc_ready`` at 0.
@@ -934,7 +954,9 @@ Measured from the write response of ``CTRL.swap``:
   epoch.
 * In between, the outcome is free.
 
-A swap needs a locked tracker and happens whether the port is enabled or not.
+The tracker also reads the next entry when it locks or relocks, so a lock
+inside slot 255 or on its boundary takes a pending swap. A swap needs a
+locked tracker and happens whether the port is enabled or not.
 A jump that skips the read of entry 0 delays the swap to the next read of
 entry 0. Writing 1 to ``CTRL.swap`` while a swap is pending has no further
 effect.
@@ -955,7 +977,8 @@ or 2) in the same cycle. A refill index steps through the circuits, one per
 ``clk_core`` cycle, and gives its circuit min(tokens + rate, burst). When a
 refill and a charge meet on one circuit in one cycle, the result is
 min(tokens + rate, burst) less the charge. The long-run rate is ``rate`` flits
-per ``CIRCUITS`` core cycles, bounded by the burst. For example, rate = 13
+per ``CIRCUITS`` core cycles when the burst is above the rate. With a lower
+burst the tokens above it are lost at every refill. For example, rate = 13
 at ``CIRCUITS`` = 39 gives one flit in three, about 68.3 Gb/s. After a core
 reset the refill index starts at circuit 0.
 
@@ -1026,20 +1049,25 @@ bits over them, and its unused bits are 0.
      - every flit of the word has ``mac_error`` = 1
      - ``ECC_UNCORRECTED`` + 1
    * - two bits in the tag
-     - every flit of the word has ``mac_error`` = 1. ``mac_sop``, ``mac_eop``
-       and ``mac_bytes`` of the word are undefined. The flit count follows
-       the single-flit flag, and ``mac_circuit`` is the slot circuit.
+     - every flit of the word has ``mac_error`` = 1, and its last flit has
+       ``mac_eop`` = 1. ``mac_sop`` and ``mac_bytes`` of the word are
+       undefined. The flit count follows the single-flit flag, and
+       ``mac_circuit`` is the slot circuit. The rest of the packet is
+       discarded as the rest of a cut packet (see Lost boundary).
      - ``ECC_UNCORRECTED`` + 1
    * - a bit in an unused tag bit
      - no effect
      - none
 
 A word with both a correctable and an uncorrectable error counts only in
-``ECC_UNCORRECTED``. The counters count words, not bits.
+``ECC_UNCORRECTED``. The counters count words, not bits. A word counts when
+it is read, also when its flits are then dropped or discarded.
 
 Errors are injected through ``INJECT``. The next buffer write after the
 ``INJECT`` write has been applied flips the chosen bit (and the second bit when
-enabled) of the chosen target, and ``INJECT.armed`` then clears. A buffer write
+enabled) of the chosen target, and ``INJECT.armed`` then clears. A word that
+the packet rules drop is not written and leaves the injection armed. A bit
+named as both first and second bit is flipped once. A buffer write
 between the acceptance of the ``INJECT`` write and its response may or may not
 take the injection. Two bits in one lane give an uncorrectable word, and two
 bits in different lanes give two corrected lanes.
@@ -1050,7 +1078,9 @@ Lost boundary
 
 A boundary is lost when the time base jumps or ``qtr_rst_n`` is asserted after
 reads have been issued toward it. Flits of those reads are dropped at the
-egress and each is counted in ``LOST_FLITS``. Their entries were freed at
+egress and each is counted in ``LOST_FLITS``. ``LOST_FLITS`` counts every
+dropped flit of a read, also one of a rest being discarded, and never a close
+flit. Their entries were freed at
 issue, so their credits are returned as usual. The slot in which the jump
 lands sends nothing, and later slots follow the lock rule above.
 
@@ -1061,7 +1091,10 @@ a shortened packet with ``mac_error`` = 0, nor flits without a preceding
 * The rest of a cut packet, up to and including its last word, is read in the
   circuit's later slots as usual (the reads take tokens and free their
   entries) and discarded at the egress. None of it leaves, and it is not
-  counted in ``LOST_FLITS``.
+  counted in ``LOST_FLITS``. A word whose tag has an uncorrectable error
+  never ends the discard, because its end bit cannot be trusted. The discard
+  then ends at the first later word whose tag marks an end, or just before a
+  word whose tag marks a start, which leaves as usual.
 * If flits of the packet had already left, so that its ``mac_sop`` flit is on
   the MAC side, the circuit's next served slot begins with one close flit:
   ``mac_valid``, ``mac_eop`` and ``mac_error`` = 1, ``mac_sop`` = 0,
@@ -1083,9 +1116,11 @@ keeps it at a ``CTRL.enable`` fall (below).
 
 Let J be the ``clk_qtr`` edge that samples the jumped count. The tracker
 marks the running slot lost at J + 2, and the scheduler issues nothing from
-that edge, so with LEAD = 5 the last flit of the running slot is on the pins
-by about J + 9. The requirement, which the testbench checks, is that no flit
-of the running slot leaves after J + 12 ``clk_core`` edges. From then on no
+that edge. From J + 2 the running slot is lost as well. Every read still in
+flight is dropped with its flits, which are counted in ``LOST_FLITS``, so the
+last flit that leaves is on the pins after edge J + 1. The requirement, which
+the testbench checks, is that no flit of the running slot leaves after J + 12
+``clk_core`` edges. From then on no
 flit leaves until a slot that the lock rule serves.
 
 Disabling in mid-packet (release 1.2)
@@ -1102,8 +1137,9 @@ again, and a core reset still clears every owed close unsent. A circuit with
 no slot in the active calendar keeps its close until a calendar that gives it
 a slot is active, a swap during the disable included.
 
-``STATUS.closes_pending`` is 1 from the fall until the last owed close has
-left. Software waits for it to read 0 before it swaps the calendar, writes
+``STATUS.closes_pending`` is 1 while the drain after a fall runs, while any
+close is owed, one owed at a lost boundary included, and while a close flit is
+in flight. Software waits for it to read 0 before it swaps the calendar, writes
 ``RING`` or ``CONFIG``, or hands the port over, and if it stays at 1 it gives
 every circuit that owes a close a slot or applies a core reset. For a locked
 tracker and a circuit that keeps its slot, the close leaves within 4L x G + 9
@@ -1123,10 +1159,11 @@ AXI4-Lite slave
 The slave handles one transaction at a time in each direction. For a write it
 raises ``axi_awready`` and ``axi_wready`` together in the cycle after it has
 seen both ``axi_awvalid`` and ``axi_wvalid``, and raises ``axi_bvalid`` once the
-write has been applied in the core. For a read it raises ``axi_arready`` and
-then ``axi_rvalid`` once the data has been fetched. ``axi_bvalid`` or
-``axi_rvalid`` is 1 at most 7 ``clk_half`` cycles after the address
-handshake, calendar accesses included. The ready signals are 0 during a core
+write has been applied in the core. For a read it raises ``axi_arready`` in
+the cycle after it has seen ``axi_arvalid``, and then ``axi_rvalid`` once the
+data has been fetched. ``axi_bvalid`` or ``axi_rvalid`` is 1 at most 7
+``clk_half`` cycles after the address handshake, calendar accesses included,
+or 11 while a transaction of the other direction is in flight. The ready signals are 0 during a core
 or half reset and until the re-advertise sequence that follows it has
 finished. The re-advertise that runs when ``CTRL.enable`` rises does not hold
 AXI off, so the enabling write gets its response as usual.
@@ -1244,7 +1281,8 @@ Registers
    * - 0x1008 + 16c
      - ``STAT[c]``
      - RO
-     - [8:0] occupied entries. [23:16] tokens.
+     - [8:0] occupied ring entries (a word still in the ingress registers
+       is not counted). [23:16] tokens.
      - 0
    * - 0x2000 + 4s
      - ``CALENDAR[s]``
@@ -1277,7 +1315,8 @@ Refused writes
    * - ``CALENDAR[s]``
      - ``STATUS.swap_pending`` = 1
    * - ``INJECT``
-     - target 3, or a bit number past the target's width
+     - target 3, a first bit past the target's width, or a second bit past
+       it while [20] is 1
    * - read-only registers
      - always
 
@@ -1285,7 +1324,8 @@ A ``CONFIG`` write does not check rings already written, because every ring
 size works with every max_packet (see Ring sizing).
 ``RING`` and ``CONFIG`` writes are taken only while the port is disabled, when
 every ring is empty, so a new ring starts empty at its base. A new slot_shift
-is used by the tracker from its next boundary.
+is in use by the write response, so the next boundary is the next count that
+is a multiple of the new slot length.
 
 
 Requests that meet
@@ -1338,8 +1378,9 @@ memory or counter. Each has a fixed outcome, or its order is free.
    * - end word in the ingress when ``half_rst_n`` is asserted
      - if the committed tail had moved before the core saw the reset, the
        packet stays and leaves. Otherwise it is rolled back. Which one
-       happens for a word transferred in the last 2 ``clk_half`` cycles
-       before the assertion is free.
+       happens for an end word transferred at the first or second
+       ``clk_half`` edge after the pin falls is free. An earlier one always
+       stays.
    * - credit return and ``core_rst_n`` or ``half_rst_n``
      - a return on the pins after assertion is voided by the clear. A return
        cut in the handoff is restored, because pending credits are set to

@@ -569,6 +569,29 @@ is off and the synchronizers are bypassed, so the reset pins reach the
 registers directly. A chip reset must follow test mode, because scan shift
 scrambles the divider and its lock.
 
+The core reset reaches registers that ``clk_half`` registers read, such as
+the AXI acknowledges, ``traffic_ready`` and the credit staging register. Such
+a register may only change at the end of an even core cycle, because the
+chip times the path to the ``clk_half`` register as hold on the same edge,
+where it sees the old value, while a zero-delay simulation would see the new
+one. The synchronizer output can change at any core edge, so it takes two
+more steps. A port gate follows it at the end of the next even cycle and
+closes the ``clk_half`` ports at the next ``clk_half`` edge. The core logic
+reset follows the gate at that ``clk_half`` edge, so the core registers clear
+at the end of the even cycle after it, one core cycle after the ports have
+closed. No transfer can therefore complete into a core that is already in
+reset, and a ``clk_half`` register sees in simulation the value that it sees
+in the chip. The steps
+add three or four core cycles to the assertion and to the release, so the
+internal reset keeps its length.
+
+The AXI engine keeps a flag through the core reset that marks the write in
+hand as applied. The clk_half side still holds its request after the reset,
+and the engine then answers it without running it again, since a
+``CTRL.swap`` or ``INJECT`` write must take effect exactly once. A calendar
+write counts as applied from its request to the calendar, which the core
+reset does not clear.
+
 A core reset in the middle of a packet that has already started on the
 ``mac_`` pins cuts it there, with neither ``mac_eop`` nor ``mac_error`` on its
 last flit, and the next flit of that circuit carries ``mac_sop``. The core
@@ -586,7 +609,12 @@ egress keeps three flags per circuit. ``open`` is set while the circuit's last
 flit on the pins did not end its packet, ``broken`` while the rest of a cut
 packet is to be discarded, and ``close_owed`` while the MAC still needs the
 end of a packet whose start has left. A dropped flit sets ``broken`` unless it
-ends its packet, and moves ``open`` into ``close_owed``. Later reads of the
+ends its packet, and moves ``open`` into ``close_owed``. A word whose tag has
+an uncorrectable error has no start or end that we can trust. It never ends
+a discard, and when it is sent, its last flit carries ``mac_eop`` with
+``mac_error`` and sets ``broken``, so the rest of its packet is discarded. A
+word whose tag marks a start is never discarded and clears ``broken``, which
+ends a discard whose end word was lost to such an error. Later reads of the
 circuit are made as usual, and their flits are discarded while ``broken`` is
 set, up to the end flit. The flag is read one cycle early, in the word
 register stage, with a bypass from the flit stage when both flits belong to
@@ -1192,8 +1220,9 @@ a chip reset of its own and with fresh model and bench state. At commit
 560daec with ``CIRCUITS`` = 39 all twelve runs of that time passed under
 ``signoff run signoff/sesia_fcp.toml --only lock,design,bench,coverage``.
 The ``credit_order`` test and the ``resync`` run as described below came
-later, and the twelve runs with them pass under
-``signoff run signoff/sesia_fcp.toml --only lock,design,bench``.
+later, and so did the tests ``reset_edges``, ``reset_write``,
+``reset_pacing``, ``credit_walk`` and ``tag_discard``, which each fail on
+release 1.1's RTL. The results below are those of run 16.
 
 .. list-table::
    :header-rows: 1
@@ -1216,8 +1245,11 @@ later, and the twelve runs with them pass under
      - half reset alone in mid-packet and mid-AXI, first access after
        release. Resets asserted at many offsets into a ``RING[5]`` write.
      - pass
-   * - ``reset_qtr``
-     - qtr reset alone under traffic, relock, lost boundary
+   * - ``reset_qtr``, ``reset_edges``
+     - qtr reset alone under traffic, relock, lost boundary. Core resets
+       with an AXI read and a word on the bus at both ``clk_half`` parities
+       of edge 2: the edge at which the ports close, a transfer completed at
+       it and none later, the responses after the reset and the clear edge.
      - pass
    * - ``reset_min``, ``sync_first``
      - every reset at its minimum length, alone and together, at each core
@@ -1230,34 +1262,41 @@ later, and the twelve runs with them pass under
        traffic, during a core reset and after each reset of one domain,
        ``SYNC_MISS`` counting only the disagreeing ones
      - pass
-   * - ``ecc``
+   * - ``ecc``, ``tag_discard``
      - single and double errors in data, check bits and tag through
-       ``INJECT``
+       ``INJECT``. Words with an uncorrectable tag in the discarded rest of a
+       cut packet, as its last word and sent in mid-packet, with the packet
+       behind them intact.
      - pass
-   * - ``swap``
+   * - ``swap``, ``reset_write``
      - swap requests in the last two slots of an epoch, calendar write in the
-       change cycle
+       change cycle. One ``CTRL.swap`` write with a core reset 0 to 7 edges
+       after its address handshake gives exactly one swap.
      - pass
-   * - ``pacing``, ``credit_order``
+   * - ``pacing``, ``credit_order``, ``credit_walk``
      - charged rate of one-word packets against the set rate, two-flit words
        with one token, ``PACE`` writes against refill. Round-robin order of
-       the returns after an enable.
+       the returns after an enable. Return order after enable, core and half
+       walks with urgent circuits, the last circuit among them.
      - pass
    * - ``credits``, ``ring_share``
      - credit conservation, over-long packets, words without a start,
        disables in mid-packet. Every circuit on a ring shorter than the
        packet limit.
      - pass
-   * - ``axi``
-     - responses, refused writes, reads and writes of one register together
+   * - ``axi``, ``reset_pacing``
+     - responses, refused writes, reads and writes of one register together.
+       Tokens of circuit 0 read as soon as ``noc_ready`` is back after a core
+       reset.
      - pass
    * - ``timejump``, ``cut_packet``
      - time-base jumps ahead and back, lost flits and broken packets. A jump
        in the middle of a packet, in each of its variants.
      - pass
 
-Apart from ``credit_order``, the second test of each pair checks one of the
-rules added as R17 to R21 in Sesia-FCP design review.
+Apart from ``credit_order`` and the five tests named above, the second test
+of each pair checks one of the rules added as R17 to R21 in Sesia-FCP design
+review.
 
 ``resync``
    The bench runs its own ``clk_half`` and ``clk_qtr`` from the first sync
@@ -1289,11 +1328,9 @@ rules added as R17 to R21 in Sesia-FCP design review.
    number and in consecutive ``clk_half`` cycles. An idle cycle in between
    means that a turn went to a circuit with nothing pending. Three layouts
    put rings of 1 to 7 words on the circuits c with c mod 3 = 0, 1 and 2 in
-   turn, so every circuit lies in a gap between rings in two of them. The
-   rule is checked only without urgent circuits, because the port leaves
-   one ``clk_half`` cycle without a return after it has served the last
-   circuit with 8 or more pending credits, whose urgent flag clears a cycle
-   late.
+   turn, so every circuit lies in a gap between rings in two of them.
+   ``credit_walk`` checks the same rule with urgent circuits first, after
+   each kind of walk.
 
 ``ring_share``
    All 39 circuits get a ring of 256 / 39 = 6 words with ``max_packet`` = 8
