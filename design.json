@@ -70,7 +70,7 @@
       "+test=resync",
       "+test=ecc,tag_discard",
       "+test=swap,reset_write",
-      "+test=pacing,credit_order,credit_walk",
+      "+test=pacing,credit_order,credit_walk,walk_reads",
       "+test=credits,ring_share",
       "+test=axi,reset_pacing",
       "+test=timejump,cut_packet"

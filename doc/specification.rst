@@ -1222,7 +1222,7 @@ a chip reset of its own and with fresh model and bench state. At commit
 The ``credit_order`` test and the ``resync`` run as described below came
 later, and so did the tests ``reset_edges``, ``reset_write``,
 ``reset_pacing``, ``credit_walk`` and ``tag_discard``, which each fail on
-release 1.1's RTL. The results below are those of run 16.
+release 1.1's RTL, and ``walk_reads``. The results below are those of run 16.
 
 .. list-table::
    :header-rows: 1
@@ -1273,11 +1273,13 @@ release 1.1's RTL. The results below are those of run 16.
        change cycle. One ``CTRL.swap`` write with a core reset 0 to 7 edges
        after its address handshake gives exactly one swap.
      - pass
-   * - ``pacing``, ``credit_order``, ``credit_walk``
+   * - ``pacing``, ``credit_order``, ``credit_walk``, ``walk_reads``
      - charged rate of one-word packets against the set rate, two-flit words
        with one token, ``PACE`` writes against refill. Round-robin order of
        the returns after an enable. Return order after enable, core and half
-       walks with urgent circuits, the last circuit among them.
+       walks with urgent circuits, the last circuit among them. Returns of
+       15 from a 256-word ring in the same cycles as reads of it after a
+       half reset, with the whole ring back at the sender.
      - pass
    * - ``credits``, ``ring_share``
      - credit conservation, over-long packets, words without a start,
@@ -1294,7 +1296,7 @@ release 1.1's RTL. The results below are those of run 16.
        in the middle of a packet, in each of its variants.
      - pass
 
-Apart from ``credit_order`` and the five tests named above, the second test
+Apart from ``credit_order`` and the six tests named above, the second test
 of each pair checks one of the rules added as R17 to R21 in Sesia-FCP design
 review.
 

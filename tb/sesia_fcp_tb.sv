@@ -2913,6 +2913,68 @@ module sesia_fcp_tb;
     finish_run();
   endtask
 
+  // Returns after a half reset while the walked circuit's held words are read. One circuit owns a
+  // 256-word ring and every slot, and a rate of 0 holds its words until PACE is raised. The half
+  // reset falls while the ring drains, so the walk leaves well over 128 credits pending and each
+  // return of 15 meets a read of the same circuit in its core cycle. Two passes leave different
+  // numbers of words held when noc_ready rises.
+  task automatic run_walk_reads();
+    int c;
+    int reads_in_reset;
+    int held_at_ready [2];
+    int target;
+    longint deadline;
+    chip_reset(40);
+    c = model.circuits - 1;
+    select_circuits(c, 1, 1);
+    set_up(2, 8, 256, 0, 2, 256, 0);
+
+    // one read per clk_half cycle from the assertion until noc_ready rises
+    reads_in_reset = (HALF_RESET_CYCLES + 2 * model.circuits + 16) / 2;
+    held_at_ready = '{32, 80};
+    for (int pass = 0; pass < 2; pass++) begin
+      deadline = core_edge + 6000;
+
+      // fill the ring
+      set_pace(c, 0, 2);
+      wait_core(2 * model.circuits);
+      for (int i = 0; i < 240; i++)
+        queue_packet(c, 1, 63);
+      while (!sender_idle() && core_edge < deadline)
+        @(core_tick);
+      wait_core(16);
+
+      // drain it across a half reset
+      set_pace(c, 255, 255);
+      target = reads_in_reset + held_at_ready[pass];
+      while (model.queued_words(c) > target && core_edge < deadline)
+        @(core_tick);
+      if (model.queued_words(c) > target) begin
+        fail($sformatf("circuit %0d: %0d words still held after PACE was raised", c, model.queued_words(c)));
+        break;
+      end
+      assert_resets(0, 1, 0);
+      wait_core(HALF_RESET_CYCLES);
+      release_resets();
+      while (!ready_expected && core_edge < deadline)
+        @(half_tick);
+      $display("BENCH INFO circuit %0d: %0d words held when noc_ready rose after the half reset",
+               c, model.queued_words(c));
+
+      wait_delivered(3000);
+      while (sender_credits[c] != model.ring_size[c] && core_edge < deadline)
+        @(core_tick);
+      wait_half(8);
+      if (sender_credits[c] != model.ring_size[c]) begin
+        fail($sformatf("circuit %0d: sender holds %0d credits once its ring has drained after the half reset, ring size %0d",
+                       c, sender_credits[c], model.ring_size[c]));
+        break;
+      end
+    end
+    drain(4000);
+    finish_run();
+  endtask
+
   //--------------------------------------------------------------------------
   // A packet cut at a lost boundary
   //--------------------------------------------------------------------------
@@ -3685,6 +3747,11 @@ module sesia_fcp_tb;
         watchdog_cycles = 20000;
         watchdog_deadline = core_edge + watchdog_cycles;
         run_credit_walk();
+      end
+      "walk_reads": begin
+        watchdog_cycles = 30000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_walk_reads();
       end
       "tag_discard": begin
         watchdog_cycles = 20000;
