@@ -42,6 +42,10 @@ if {$pass eq "EXTRACT"} {
 set corner [expr {$pass in {BC SHIFT_BC} ? "BC" : "WC"}]
 read_one_corner $corner
 read_db $build_dir/[dict get {WC route BC eco_WC SHIFT_WC eco_BC SHIFT_BC eco_SHIFT_WC CHECK eco_SHIFT_BC} $pass].odb
+# The parasitics come before the SDC, because the port budgets count from the
+# mean clock arrival at the registers, and the register that the SDC takes as
+# reference is chosen from the arrivals at that moment, as in sign-off.
+read_spef $build_dir/eco.spef
 set ::clock_tree_built 1
 if {[string match SHIFT_* $pass]} {
   read_sdc constraints/sesia_fcp_shift.sdc
@@ -61,8 +65,6 @@ set eco_hold_margin 3.0
 set eco_setup_margin 5.0
 set eco_setup_guard 40.0
 set eco_rounds 40
-
-read_spef $build_dir/eco.spef
 
 set report [open $report_dir/eco_${pass}.rpt w]
 proc summary {tag} {

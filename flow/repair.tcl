@@ -25,13 +25,17 @@ switch -glob $pass {
 }
 set mode [expr {[lindex $pass 2] eq "shift" ? "shift" : "func"}]
 set ::clock_tree_built 1
-read_sdc [expr {$mode eq "shift" ? "constraints/sesia_fcp_shift.sdc" : $sdc_func}]
-# The flow's own fanout limit for repair (flow/settings.tcl)
-set_max_fanout $repair_max_fanout [current_design]
 
+# The wires are estimated before the SDC is read, because the port budgets
+# count from the mean clock arrival at the registers, and the register that
+# the SDC takes as reference is chosen from the arrivals at that moment.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $routing_layers -clock M4-$top_routing_layer
+estimate_parasitics -placement
+read_sdc [expr {$mode eq "shift" ? "constraints/sesia_fcp_shift.sdc" : $sdc_func}]
+# The flow's own fanout limit for repair (flow/settings.tcl)
+set_max_fanout $repair_max_fanout [current_design]
 set report_dir $build_dir/reports
 set tag [string map {" " _} $pass]
 
@@ -54,7 +58,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $net setDoNotTouch 1
   }
 }
-estimate_parasitics -placement
 
 proc count_cells {pattern} {
   set count 0
