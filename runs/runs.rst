@@ -186,3 +186,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 497 cells added, 367 removed
      - 58,842 placed
      - r15_eco_development.rst
+   * - 16
+     - 470be84: the mended RTL (writes across a core reset, first refill, credit choice, uncorrectable tags, core reset steps), CIRCUITS = 39, 14 threads
+     - whole sign-off and own checks, SIGNOFF FAIL (slack, clocks); own clock skew check failed
+     - +5.1 (sign-off, SS)
+     - 0
+     - -14.9 ps at FF in shift mode on noc_data inputs
+     - 0
+     - 0
+     - 115.56 x 231.12, 59.0% final
+     - 57,627 placed
+     - r16_mended_rtl.rst
