@@ -129,6 +129,14 @@ as the worst shift hold. Flavour swaps cannot mend them: swapping both cells tha
 the worst path (the port buffer and one hold buffer) to RVT gains 4.7 ps. These two changes
 are committed. No layout run has been made with them, nor with divided leaves cut.
 
+The clock tree was also read at the clock stage, with estimated wires (``make
+check-clock-skew CHECK_DB=build/flow/cts.odb``): run 16's tree already had 86.6 ps of
+``clk_core`` skew at FF and 360.3 ps of insertion at SS there, so the ``clk_core`` tree of this
+placement needs work of its own. A trial that also cut the divided leaves wider than 45 um (20
+cuts instead of 15; ``clknet_leaf_20_clk_half`` needed three) left ``clk_core`` unchanged and
+moved ``clk_half`` skew from 28.4 to 37.7 ps at FF and from 32.5 to 38.5 ps at SS. That change
+is not committed.
+
 Before and after
 ----------------
 
