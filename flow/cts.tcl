@@ -155,6 +155,27 @@ foreach iterm $root_sinks {
   $iterm connect $root_net
 }
 
+# Divided clock roots
+# The tree builder puts a divided tree's first buffer at the middle of its
+# sinks. In run 16 clk_half's first buffer stood 69.5 um from its clock mux, so
+# the mux (an AO22x2) drove that wire with 100 ps of slew at SS, and clk_half
+# reached its registers about 30 ps after clk_core's. Each such buffer is
+# moved beside its mux, so that the strong buffer drives the long wire.
+foreach mux {u_half_mux u_qtr_mux} {
+  set mux_inst [sta::sta_to_db_inst [get_cells u_clock_gen/$mux/u_ao]]
+  set mux_net [[$mux_inst findITerm Y] getNet]
+  lassign [$mux_inst getLocation] mux_x mux_y
+  foreach iterm [$mux_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set root_buffer [$iterm getInst]
+    if {![string match BUF* [[$root_buffer getMaster] getName]]} continue
+    lassign [$root_buffer getLocation] x y
+    $root_buffer setLocation $mux_x $mux_y
+    puts [format "Clock tree: %s moved %.1f um to %s" [$root_buffer getName] \
+      [expr {double(abs($x - $mux_x) + abs($y - $mux_y)) / [$block getDbUnitsPerMicron]}] $mux]
+  }
+}
+
 # The clock muxes and the matched delay are sized in the RTL to balance the
 # divided trees against clk_core, so repair must leave them as they are.
 set_dont_touch $clock_generator
@@ -234,10 +255,9 @@ foreach iterm $macro_sinks {
 # in two across its longer side, and the far half gets a buffer of the leaf's
 # master, driven from the same parent net, at that half's middle. In run 10
 # clknet_leaf_91 spread over 57 um in y and gave 73.5 ps of clock-pin slew at
-# TT (limit 60 ps); its registers were also the latest of clk_core. Only the
-# clk_core leaves are cut: on the trial of this stage a cut of two clk_half
-# leaves delayed the whole clk_half tree from 353.2 to 359.4 ps at SS and the
-# shift-mode skew to 82.6 ps, and no divided leaf broke the slew limit.
+# TT (limit 60 ps); its registers were also the latest of clk_core. The leaves
+# of the divided clocks are cut too: in run 16 two clk_half leaves of 65.5 and
+# 77.8 um were left whole, and one gave 77.7 ps of clock-pin slew at TT.
 set split_count 0
 set dbu [$block getDbUnitsPerMicron]
 proc centroid {group} {
@@ -248,8 +268,11 @@ proc centroid {group} {
 }
 # Cuts one leaf net in two if it spans too far and returns the far half's new
 # net, or an empty string.
-proc split_leaf {net} {
-  global block dbu clock_leaf_span split_count
+# A net is cut when its loads span more than the limit named by span_name, or
+# when it has more than max_loads loads; a net of fewer than four loads is kept.
+proc split_leaf {net span_name max_loads} {
+  global block dbu split_count
+  upvar #0 $span_name span_limit
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { return "" }
   set leaf_buffer [$driver getInst]
@@ -267,7 +290,7 @@ proc split_leaf {net} {
   set ys [lmap l $loads { lindex $l 1 }]
   set x_range [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_range [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$x_range + $y_range <= $clock_leaf_span * $dbu} { return "" }
+  if {$x_range + $y_range <= $span_limit * $dbu && [llength $loads] <= $max_loads} { return "" }
   set axis [expr {$x_range >= $y_range ? 0 : 1}]
   set loads [lsort -integer -index $axis $loads]
   set half [expr {[llength $loads] / 2}]
@@ -300,15 +323,47 @@ proc split_leaf {net} {
 # in run 11 the near half of a cut leaf still gave 64.0 ps at TT on three pins.
 set queue {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_*_clock_trunk_regs [$net getName]]} { lappend queue $net }
+  if {[regexp {^clknet_leaf_[0-9]+_(clock_trunk_regs|clk_half|clk_qtr)$} [$net getName]]} { lappend queue $net }
 }
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  set split_net [split_leaf $net]
+  set split_net [split_leaf $net clock_leaf_span 1000000]
   if {$split_net ne ""} { lappend queue $net $split_net }
 }
 puts "Clock tree: $split_count cuts of wide leaves"
+
+# Crowded branches
+# Each cut adds a load to the branch net above the leaf, and the tree builder's
+# last H-tree level already drives 9 to 19 leaves over 53 to 97 um. In run 16's
+# clock stage these nets carried 13 to 25 buffers, their far leaves saw input
+# slews of 65 to 237 ps at SS, and the leaves under clknet_4_1_0 (97.5 um, 17
+# loads) clocked the latest clk_core registers 87 ps after the earliest. The
+# divided trees have one such level, and once their wide leaves were cut it
+# drove 14 leaves over 111 um, with 122 ps of input slew at SS. A branch net
+# with more than clock_branch_loads loads, or wider than clock_branch_span, is
+# cut the same way, its far half driven from the net above it, so each
+# register still sees the same number of buffers. The levels are taken from
+# the bottom up, so that a cut's new load is judged with its own level.
+set clock_branch_loads 10
+set clock_branch_span 60
+set branch_cuts 0
+foreach level {4 3 2 1} {
+  set queue {}
+  foreach net [$block getNets] {
+    if {[regexp "^clknet_${level}_\[0-9\]+_(0_clock_trunk_regs|_leaf_clk_half|_leaf_clk_qtr)\$" [$net getName]]} { lappend queue $net }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set split_net [split_leaf $net clock_branch_span $clock_branch_loads]
+    if {$split_net ne ""} {
+      lappend queue $net $split_net
+      incr branch_cuts
+    }
+  }
+}
+puts "Clock tree: $branch_cuts cuts of crowded branch nets"
 
 # Clock gate delay
 # The tree builder brought the gated subtrees in about 30 ps ahead of the
