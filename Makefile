@@ -150,6 +150,7 @@ $(STAMPS)/eco: $(FLOW_BUILD)/route.odb flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FILES
 
 $(FLOW_BUILD)/eco.odb: $(STAMPS)/eco
 	ECO_PASS=EXTRACT $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_EXTRACT.log > /dev/null
+	ECO_PASS=CLOCK $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_CLOCK.log > /dev/null
 	ECO_PASS=WC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_WC.log > /dev/null
 	ECO_PASS=BC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_BC.log > /dev/null
 	ECO_PASS=SHIFT_WC $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_SHIFT_WC.log > /dev/null

@@ -13,7 +13,11 @@
 #                     patches from the one it reads (run 10 lost them so, and
 #                     the router's checker then found thousands of min-area
 #                     and spacing markers).
-#   ECO_PASS = WC     reads route.odb and eco.spef; setup misses at SS get
+#   ECO_PASS = CLOCK  reads route.odb and eco.spef; in shift mode at SS, where
+#                     every register is on one clock, a clock leaf whose
+#                     registers all arrive more than eco_clock_skew_target
+#                     before the latest clock pin goes from LVT to RVT
+#   ECO_PASS = WC     reads eco_CLOCK.odb and eco.spef; setup misses at SS get
 #                     faster cells on their paths, pins over the slew limit a
 #                     faster driver, hold misses at SS slower cells; the SS
 #                     setup slack of every cell that a hold swap could slow is
@@ -31,7 +35,7 @@
 
 source flow/settings.tcl
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "WC"}]
-if {$pass ni {EXTRACT WC BC SHIFT_WC SHIFT_BC CHECK}} { error "ECO: unknown pass $pass" }
+if {$pass ni {EXTRACT CLOCK WC BC SHIFT_WC SHIFT_BC CHECK}} { error "ECO: unknown pass $pass" }
 if {$pass eq "EXTRACT"} {
   read_db $build_dir/route.odb
   define_process_corner -ext_model_index 0 X
@@ -41,13 +45,24 @@ if {$pass eq "EXTRACT"} {
 }
 set corner [expr {$pass in {BC SHIFT_BC} ? "BC" : "WC"}]
 read_one_corner $corner
-read_db $build_dir/[dict get {WC route BC eco_WC SHIFT_WC eco_BC SHIFT_BC eco_SHIFT_WC CHECK eco_SHIFT_BC} $pass].odb
+read_db $build_dir/[dict get {CLOCK route WC eco_CLOCK BC eco_WC SHIFT_WC eco_BC SHIFT_BC eco_SHIFT_WC CHECK eco_SHIFT_BC} $pass].odb
 # The parasitics come before the SDC, because the port budgets count from the
 # mean clock arrival at the registers, and the register that the SDC takes as
 # reference is chosen from the arrivals at that moment, as in sign-off.
 read_spef $build_dir/eco.spef
 set ::clock_tree_built 1
-if {[string match SHIFT_* $pass]} {
+if {$pass eq "CLOCK"} {
+  # In shift mode test_mode = 1 also ties the clock gates' SE pins high,
+  # which disables their rising arc in the timer. As in the project's clock
+  # skew check, test_mode is left free and the three clock muxes' selects are
+  # held instead, so every register sees scan_clk.
+  read_sdc constraints/sesia_fcp_shift.sdc
+  unset_case_analysis [get_ports test_mode]
+  foreach mux {u_test_mux u_half_mux u_qtr_mux} {
+    set_case_analysis 0 [get_pins u_clock_gen/$mux/u_ao/A2]
+    set_case_analysis 1 [get_pins u_clock_gen/$mux/u_ao/B2]
+  }
+} elseif {[string match SHIFT_* $pass]} {
   read_sdc constraints/sesia_fcp_shift.sdc
 } else {
   read_sdc $sdc_func
@@ -311,7 +326,74 @@ proc mend_slew {} {
   }
 }
 
-if {$pass eq "WC"} {
+# Early clock leaves
+# The clock stage cuts wide leaves and crowded branches into halves, and a few
+# small halves under light branches clock their registers well ahead of the
+# rest. In run 17 the leaf clkbuf_split_15 clocked two packet-buffer registers
+# at 239.5 ps in shift mode at SS, 81.1 ps before the latest clock pin (the
+# lockup latch scan_lockup_14_1, whose falling edge opens it), against the
+# project's limit of 80 ps. A leaf buffer whose registers all arrive more than
+# eco_clock_skew_target before the latest clock pin goes one flavour slower
+# (LVT to RVT adds about 5 ps at SS on a light leaf); a latch counts at the
+# falling edge, a flop at the rising one. Leaves are judged once, on the
+# routed tree; the passes after this one mend any setup or hold miss.
+set eco_clock_skew_target 72.0
+proc mend_early_leaves {} {
+  global eco_clock_skew_target report swaps
+  # Arrivals count from the clock's own edge: a latch's from the falling one
+  set clocks [lmap clock [all_clocks] { expr {[$clock is_virtual] ? [continue] : [get_name $clock]} }]
+  if {$clocks ne "scan_clk"} { error "ECO: shift mode should have the one clock scan_clk, not: $clocks" }
+  # The clock object gives its edges in seconds, the pin properties in ps
+  set fall_time [expr {[[sta::find_clock scan_clk] time fall] * 1e12}]
+  set arrivals [dict create]
+  set leaf_nets [dict create]
+  set latest ""
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match fakeram* $master]} { continue }
+    if {[string match DLL* $master]} {
+      set arrival [get_property $pin arrival_max_fall]
+      if {[string is double -strict $arrival]} { set arrival [expr {$arrival - $fall_time}] }
+    } else {
+      set arrival [get_property $pin arrival_max_rise]
+    }
+    if {![string is double -strict $arrival]} { error "ECO: no clock arrival at [get_full_name $pin]: $arrival" }
+    if {$arrival < -1e6 || $arrival > 1e6} { error "ECO: no propagated clock at [get_full_name $pin]" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict lappend arrivals [$net getName] $arrival
+    dict set leaf_nets [$net getName] $net
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+  }
+  if {$latest eq ""} { error "ECO: no register clock pins" }
+  set threshold [expr {$latest - $eco_clock_skew_target}]
+  puts $report [format "latest clock pin %.2f ps, leaves whose registers all arrive before %.2f ps go slower" $latest $threshold]
+  dict for {net_name times} $arrivals {
+    set leaf_latest [tcl::mathfunc::max {*}$times]
+    if {$leaf_latest >= $threshold} { continue }
+    set net [dict get $leaf_nets $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      puts $report [format "left early leaf %s (driver %s), latest register %.2f ps" $net_name $master $leaf_latest]
+      continue
+    }
+    set target [swap_target $master slower]
+    if {$target eq ""} {
+      puts $report [format "left early leaf %s (driver %s has no slower flavour), latest register %.2f ps" $net_name $master $leaf_latest]
+      continue
+    }
+    puts $report [format "swap clock %s %s -> %s (%d registers, latest %.2f ps)" [$inst getName] $master $target [llength $times] $leaf_latest]
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr swaps
+  }
+}
+
+if {$pass eq "CLOCK"} {
+  mend_early_leaves
+} elseif {$pass eq "WC"} {
   if {[worst_slack -max] < $eco_setup_margin} { mend_setup }
   mend_slew
   mend_hold
