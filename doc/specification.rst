@@ -522,14 +522,31 @@ stand in the middle of their registers.
 
 The tree builder's clusters may still spread far: in run 10 one ``clk_core``
 leaf drove 30 registers over 72.5 um (x plus y) and three of its clock pins
-reached 73.5 ps of slew at TT. After the build, each ``clk_core`` register
-leaf wider than 45 um is cut in two across its longer side, and the far half
-gets a ``BUFx12f`` of its own from the same parent net. Both halves are then
-judged again, until no leaf spans more than 45 um: in run 11, which cut each
-leaf once, the near half of one cut leaf still reached 64.0 ps at TT on three
-clock pins. The divided trees'
-leaves are not cut, since two more loads on the ``clk_half`` branch delayed
-that whole tree by 6 ps on the trial, and none of them broke the slew limit.
+reached 73.5 ps of slew at TT. After the build, each register leaf of any of the
+three clocks wider than 45 um is cut in two across its longer side, and the
+far half gets a ``BUFx12f`` of its own from the same parent net. Both halves
+are then judged again, until no leaf spans more than 45 um: in run 11, which
+cut each leaf once, the near half of one cut leaf still reached 64.0 ps at TT
+on three clock pins, and in run 16, which cut only ``clk_core`` leaves, a
+``clk_half`` leaf of 65.5 um reached 77.7 ps.
+
+Each cut adds a load to the branch net above the leaf. In run 16 the last
+H-tree level of ``clk_core`` then drove 13 to 25 buffers over 53 to 97 um,
+its far leaves saw up to 237 ps of input slew at SS, and ``clk_core`` skew
+was 87 ps at the clock stage. A branch net with more than 10 loads or wider
+than 60 um is therefore cut the same way, from the bottom level up, its far
+half driven from the net above, so that every register keeps the same number
+of buffers. The tree builder also put ``clk_half``'s first buffer 70 um from
+its clock mux, whose ``AO22x2`` then drove that wire; the first buffer of
+each divided tree is moved beside its mux. On run 16's placement these
+changes took the clock stage from 87.3 to 54.2 ps of ``clk_core`` skew and
+from 360.3 to 315.6 ps of insertion at SS (run 17's record).
+
+The ECO stage starts with one pass on the clock leaves: in shift mode at SS,
+where every register is on ``scan_clk``, a leaf whose registers all arrive
+more than 72 ps before the latest clock pin goes from LVT to RVT, which keeps
+every wire. In run 17 it slowed one leaf of two registers, and the shift-mode
+skew at SS went from 81.1 to 75.9 ps.
 
 Modes
 ~~~~~
@@ -1222,7 +1239,7 @@ a chip reset of its own and with fresh model and bench state. At commit
 The ``credit_order`` test and the ``resync`` run as described below came
 later, and so did the tests ``reset_edges``, ``reset_write``,
 ``reset_pacing``, ``credit_walk`` and ``tag_discard``, which each fail on
-release 1.1's RTL, and ``walk_reads``. The results below are those of run 16.
+release 1.1's RTL, and ``walk_reads``. The results below are those of run 17.
 
 .. list-table::
    :header-rows: 1

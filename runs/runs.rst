@@ -197,3 +197,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 59.0% final
      - 57,627 placed
      - r16_mended_rtl.rst
+   * - 17
+     - the RTL of run 16 with new clock trees (crowded branch nets cut, divided leaves cut, divided roots beside their muxes) and the ECO clock pass, from run 16's placement, 14 threads
+     - whole sign-off and own checks, SIGNOFF PASS (29 passed); own checks 13 of 13
+     - +10.3 (sign-off, SS)
+     - 0
+     - +3.1 ps at FF (func), +3.3 at FF (shift)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 59.0% final
+     - 57,335 placed, 4,380 hold buffers
+     - r17_clock_trees.rst
