@@ -121,6 +121,12 @@ crossings, parasitics, electrical, slack, corners, lvs, equiv, constrained, exce
 sdc, routing, macros, bench (16 of 16), coverage, drc, mutants, rtl, power, gatesim, ir, goals.
 ``runs/signoff.csv`` holds the figures that this run's ``--record`` wrote.
 
+A sign-off of the same database with the release bars (``signoff run signoff/sesia_fcp.toml
+--release``, at 8 jobs beside a CI run) was started at 22:47 UTC and stopped after an hour,
+unfinished: lock, rebuilt, size, structure, placement, design, crossings, grid, lvs, equiv,
+parasitics, electrical, slack, corners and bench had passed, and the rest had not ended. Run 17
+makes no claim on the release bars.
+
 The project's own checks inside ``make signoff``: 13 passed, 0 failed. ``check-clock-skew`` on
 sign-off's parasitics:
 

@@ -20,7 +20,9 @@ in facing pairs on the north edge, with the logic between them.
 **The current RTL is signed off.** Run 17 (`runs/r17_clock_trees.rst`) gave **SIGNOFF PASS**
 (29 passed) with `make signoff NUM_CORES=14 ROUTE_CORES=14` at commit e7e18b9, and the
 project's own checks passed 13 of 13 in the same command. The figures below come from that
-run. The release bars (`SIGNOFF_ARGS=--release`) were not run on it.
+run. A sign-off with the release bars (`--release`) was started on the same database and
+stopped unfinished (the checks that had ended, slack and bench among them, passed); it is not
+claimed.
 
 The current RTL mends five faults of release 1.1's RTL at their causes: a write applied before
 a core reset ran again after it (one `CTRL.swap` gave two swaps), circuit 0's first refill
@@ -42,7 +44,7 @@ release that passed `signoff run signoff/sesia_fcp.toml --release`; it has relea
 | release 1.1, run 14 | 4c03fbb, tag `v1.1` | SIGNOFF PASS, also with `--release` |
 | first ECO (planned as release 1.2), run 15 | its stages and patches stay in `eco/` and run at commit 354ad40 | not signed off (routing, drc, equiv); deferred |
 | mended RTL, run 16 | 7be32d8 | SIGNOFF FAIL (slack, clocks) |
-| mended RTL, run 17 | e7e18b9 | SIGNOFF PASS (`--release` not run) |
+| mended RTL, run 17 | e7e18b9 | SIGNOFF PASS (`--release` not completed) |
 
 | target (the specification's) | run 17, current RTL | release 1.1, run 14 | from |
 |---|---|---|---|
@@ -84,7 +86,7 @@ each mode and corner, pin order, scan chains), written from run 17's database, a
 rebuilt check compares them with each build (15 of 15 in run 17). Release 1.1's views are in
 its tag.
 
-Open: the release bars (`--release`) have not been run on run 17. Hold at FF is the thinnest
+Open: the release bars (`--release`) have not been completed on run 17. Hold at FF is the thinnest
 margin (+3.1 ps in func mode, +3.3 ps in shift mode), and the shift-mode skew at SS is 75.9 ps
 against the limit of 80, set by the lockup latch that the stitch stage hangs on a `clk_qtr`
 leaf. Mutants 103 and 107 survive and are argued equivalent at the pins, not proved. Known
