@@ -14,6 +14,7 @@ module fcp_backlog #(
   input  logic                  half_rst_n,
   input  logic                  core_even,
   input  logic                  cfg_enable,
+  output logic                  enable_seen,
 
   input  logic                  return_valid,
   input  logic [6:0]            return_circuit,
@@ -41,7 +42,6 @@ module fcp_backlog #(
   } advertise_state_t;
 
   advertise_state_t    state;
-  logic                enable_seen;
   logic [8:0]          pending [CIRCUITS];
 
   // Re-advertise sequence

@@ -3,13 +3,16 @@
 // cycles while each half is corrected on its way to the flit register. Words in flight when
 // the tracker abandons a boundary are dropped flit by flit, and the rest of a packet cut that
 // way is discarded as it is read. If its start had already left, the circuit owes the MAC a
-// close, one flit with mac_eop and mac_error, which the scheduler sends in the next slot.
+// close, one flit with mac_eop and mac_error, which the scheduler sends in the next slot. When
+// the port is disabled, the reads already issued are finished as usual, and after the drain
+// every circuit left open owes a close as well.
 module fcp_egress #(
   parameter int CIRCUITS = 64
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                cfg_enable,
+  input  logic                enable_seen,
 
   input  logic                read_issue,
   input  logic [6:0]          read_circuit,
@@ -18,6 +21,7 @@ module fcp_egress #(
   input  logic                close_issue,
   input  logic [CIRCUITS-1:0] issue_select,
   output logic [CIRCUITS-1:0] close_owed,
+  output logic                closes_pending,
 
   input  logic [511:0]        read_data,
   input  logic [63:0]         read_check,
@@ -254,13 +258,37 @@ module fcp_egress #(
   assign flit_breaks = flit_valid && !flit_close && flit_tag_double && flit_final;
   assign word_starts = word_sop && !word_tag_double;
   assign same_circuit = flit_circuit == word_circuit;
-  assign discard_next = word_valid && !word_close && cfg_enable && !word_starts
+  assign discard_next = word_valid && !word_close && !word_starts
                         && ((flit_ends_broken && same_circuit) ? !flit_ends
                             : (flit_breaks && same_circuit) || (|(broken & word_select)));
 
+  // Drain after a CTRL.enable fall
+  // A read issued at the fall edge F has its second flit in the flit register in cycle F+5, so
+  // the flags are final from F+6 and the drain acts on them at F+7. It runs to its end even if
+  // the port is enabled again.
+  localparam int DRAIN_CYCLES = 7;
+
+  logic       enable_fall;
+  logic [2:0] drain_count;
+  logic       drain_end;
+  logic       close_in_flight;
+
+  assign enable_fall = enable_seen && !cfg_enable;
+  assign drain_end = drain_count == 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else if (enable_fall) begin
+      drain_count <= 3'(DRAIN_CYCLES - 1);
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CIRCUITS; c++) begin
-      if (!rst_n || !cfg_enable) begin
+      if (!rst_n) begin
         open[c] <= 1'b0;
         broken[c] <= 1'b0;
         close_owed[c] <= 1'b0;
@@ -269,8 +297,13 @@ module fcp_egress #(
           close_owed[c] <= 1'b1;
         end else if (close_issue && issue_select[c]) begin
           close_owed[c] <= 1'b0;
+        end else if (drain_end && open[c]) begin
+          close_owed[c] <= 1'b1;
         end
-        if (flit_valid && flit_select[c] && !flit_close) begin
+        if (drain_end) begin
+          open[c] <= 1'b0;
+          broken[c] <= 1'b0;
+        end else if (flit_valid && flit_select[c] && !flit_close) begin
           if (dropped) begin
             open[c] <= 1'b0;
             broken[c] <= !flit_ends;
@@ -284,6 +317,11 @@ module fcp_egress #(
       end
     end
   end
+
+  // A close issued is still pending until its flit has left the flit register, because a lost
+  // boundary there makes it owed again.
+  assign close_in_flight = (|issue_close) || (word_valid && word_close) || (flit_valid && flit_close);
+  assign closes_pending = (|close_owed) || close_in_flight || enable_fall || (drain_count != '0);
 
   // Output registers
   always_ff @(posedge clk) begin
@@ -307,5 +345,10 @@ module fcp_egress #(
       event_lost_flit <= flit_valid && !flit_close && dropped;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && (enable_fall || drain_count != '0)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(drain_end && ((|issue_valid) || (word_valid && !word_close) || (flit_valid && !flit_close))));
+  assert property (@(posedge clk) disable iff (!rst_n) (close_owed & open) == '0);
 
 endmodule

@@ -5,7 +5,7 @@
 // B-3 on and the first flit reaches the mac_ pins at B+2. One circuit per core cycle is
 // refilled round robin, and the refill merges into the charge when both hit the same circuit.
 // A circuit that owes the MAC the close of a cut packet gets a close issue instead of its first
-// read, which takes no tokens and no entry.
+// read, which takes no tokens and no entry. Closes are issued whether the port is enabled or not.
 module fcp_pacing #(
   parameter int CIRCUITS = 64
 ) (
@@ -159,7 +159,7 @@ module fcp_pacing #(
 
   assign enough = two_flits ? (slot_tokens[7:1] != 7'd0) : (slot_tokens != 8'd0);
   assign read_issue = core_even && cfg_enable && !slot_lost && candidate && enough;
-  assign close_issue = core_even && cfg_enable && !slot_lost && close_candidate;
+  assign close_issue = core_even && !slot_lost && close_candidate;
   assign charge = read_issue ? (two_flits ? 2'd2 : 2'd1) : 2'd0;
 
   assign refill_capped = $signed({2'b00, refill_tokens}) > headroom;

@@ -34,6 +34,7 @@ module fcp_regs #(
 
   input  logic                  advertise_done,
   input  logic                  traffic_ready,
+  input  logic                  closes_pending,
 
   output logic                  cfg_enable,
   output logic [3:0]            cfg_slot_shift,
@@ -341,7 +342,8 @@ module fcp_regs #(
     case (global_register)
       REG_ID: global_value <= {16'h5ef0, 8'h00, 8'(CIRCUITS)};
       REG_CTRL: global_value <= {30'd0, swap_pending, cfg_enable};
-      REG_STATUS: global_value <= {27'd0, traffic_ready, phase_locked, tracker_locked, swap_pending, active_calendar};
+      REG_STATUS: global_value <= {26'd0, closes_pending, traffic_ready, phase_locked, tracker_locked, swap_pending,
+                                   active_calendar};
       REG_CONFIG: global_value <= {17'd0, cfg_max_packet, 4'd0, cfg_slot_shift};
       REG_SYNC_MISS: global_value <= {16'd0, sync_miss_count};
       REG_DROPS: global_value <= {16'd0, drop_count};

@@ -139,14 +139,22 @@ module sesia_fcp #(
   logic core_ports_rst_n;
   logic core_logic_rst_n;
 
+  // Both steps also clear while the synchronized chip reset is low. The divider, and with it
+  // core_even, is known only from the first sync pulse, and the chip reset may be released
+  // before that pulse; the core domain reset is held low over that time, so the steps keep a
+  // known low value from the chip reset until core_even is known.
   always_ff @(posedge clk_root) begin
-    if (core_even) begin
+    if (!chip_rst_n_sync) begin
+      core_ports_step <= 1'b0;
+    end else if (core_even) begin
       core_ports_step <= core_rst_n_sync;
     end
   end
 
   always_ff @(posedge clk_root) begin
-    if (!core_even) begin
+    if (!chip_rst_n_sync) begin
+      core_logic_step <= 1'b0;
+    end else if (!core_even) begin
       core_logic_step <= core_ports_step;
     end
   end
@@ -158,6 +166,8 @@ module sesia_fcp #(
   logic                  advertise_done;
   logic                  traffic_ready;
   logic                  cfg_enable;
+  logic                  enable_seen;
+  logic                  closes_pending;
   logic [3:0]            cfg_slot_shift;
   logic [6:0]            cfg_max_packet;
   logic [CIRCUITS*8-1:0] ring_base;
@@ -222,6 +232,7 @@ module sesia_fcp #(
     .axi_rresp            (axi_rresp),
     .advertise_done       (advertise_done),
     .traffic_ready        (traffic_ready),
+    .closes_pending       (closes_pending),
     .cfg_enable           (cfg_enable),
     .cfg_slot_shift       (cfg_slot_shift),
     .cfg_max_packet       (cfg_max_packet),
@@ -465,6 +476,7 @@ module sesia_fcp #(
     .half_rst_n        (half_rst_n_sync),
     .core_even         (core_even),
     .cfg_enable        (cfg_enable),
+    .enable_seen       (enable_seen),
     .return_valid      (return_valid),
     .return_circuit    (return_circuit),
     .return_count      (return_count),
@@ -488,6 +500,7 @@ module sesia_fcp #(
     .clk                  (clk_root),
     .rst_n                (core_logic_rst_n),
     .cfg_enable           (cfg_enable),
+    .enable_seen          (enable_seen),
     .read_issue           (read_issue),
     .read_circuit         (read_circuit),
     .read_single          (read_single),
@@ -495,6 +508,7 @@ module sesia_fcp #(
     .close_issue          (close_issue),
     .issue_select         (slot_select),
     .close_owed           (close_owed),
+    .closes_pending       (closes_pending),
     .read_data            (read_data),
     .read_check           (read_check),
     .read_tag             (read_tag),
