@@ -464,6 +464,36 @@ four-state-negative: $(FOUR_STATE_SIM)
 	vvp -n $(FOUR_STATE_SIM) +skip_sync | tee $(FOUR_STATE_DIR)/negative.log
 	@grep -q '^FOUR-STATE FAIL' $(FOUR_STATE_DIR)/negative.log
 
+# The same check on a generic gate netlist, where an unknown enable or reset is not taken as
+# false, with the chip reset released before the first sync pulse. Every output is compared
+# with the RTL's. The negative case removes the chip reset from the core reset steps.
+FOUR_STATE_CELLS = $(shell yosys-config --datdir)/simcells.v
+FOUR_STATE_RTL ?= $(RTL_LIST)
+FOUR_STATE_GATES_DIR ?= $(FOUR_STATE_DIR)/gates
+
+define four_state_gates
+	@mkdir -p $(1)
+	yosys -q -l $(1)/synth.log -p "read_verilog -lib scripts/four_state/cell_models.v; \
+	  read_slang --top sesia_fcp $(2); synth -flatten -top sesia_fcp; dfflegalize -cell \$$_DFF_P_ x; \
+	  opt_clean; rename sesia_fcp sesia_fcp_gates; write_verilog -noattr $(1)/gates.v"
+	iverilog -g2012 -gsupported-assertions -o $(1)/sim -s late_sync_tb scripts/four_state/cell_models.v \
+	  $(RTL_LIST) $(1)/gates.v $(FOUR_STATE_CELLS) scripts/four_state/late_sync_tb.v
+	vvp -n $(1)/sim | tee $(1)/run.log
+endef
+
+.PHONY: four-state-gates
+four-state-gates:
+	$(call four_state_gates,$(FOUR_STATE_GATES_DIR),$(RTL_LIST))
+	@grep -q '^LATE-SYNC PASS' $(FOUR_STATE_GATES_DIR)/run.log
+	@! grep -q '^ERROR' $(FOUR_STATE_GATES_DIR)/run.log
+
+.PHONY: four-state-gates-negative
+four-state-gates-negative:
+	@mkdir -p $(FOUR_STATE_DIR)/negative_rtl
+	python3 tests/cases/four_state_step_no_reset.py rtl/sesia_fcp.sv $(FOUR_STATE_DIR)/negative_rtl/sesia_fcp.sv
+	$(call four_state_gates,$(FOUR_STATE_DIR)/gates_negative,$(filter-out rtl/sesia_fcp.sv,$(RTL_LIST)) $(FOUR_STATE_DIR)/negative_rtl/sesia_fcp.sv)
+	@grep -q '^LATE-SYNC FAIL' $(FOUR_STATE_DIR)/gates_negative/run.log
+
 .PHONY: model
 model:
 	$(MAKE) -C model
@@ -485,7 +515,7 @@ OWN_CHECK_STEPS = check-floorplan check-floorplan-final check-floorplan-negative
   check-vt-share check-vt-share-negative \
   check-clock-skew check-clock-skew-negative \
   check-scan-shift check-scan-shift-final check-scan-shift-negative-swap check-scan-shift-negative-flag \
-  four-state four-state-negative
+  four-state four-state-negative four-state-gates four-state-gates-negative
 
 .PHONY: own-checks check-floorplan-final check-scan-shift-final
 own-checks:
@@ -502,7 +532,7 @@ check-scan-shift-final:
 # Continuous integration: every step runs, and the summary line counts them.
 # The sign-off of the sources and the flow steps share nothing, so the two
 # lists run side by side, each in its own order.
-CI_SOURCE_STEPS = verify four-state four-state-negative
+CI_SOURCE_STEPS = verify four-state four-state-negative four-state-gates four-state-gates-negative
 CI_FLOW_STEPS = place check-floorplan check-floorplan-negative \
   check-vt-share-placed check-vt-share-placed-negative early
 
