@@ -73,7 +73,7 @@
       "+test=pacing,credit_order,credit_walk,walk_reads",
       "+test=credits,ring_share",
       "+test=axi,reset_pacing",
-      "+test=timejump,cut_packet"
+      "+test=timejump,cut_packet,disable_close"
     ],
     "timescale": "1ns/1ps"
   },

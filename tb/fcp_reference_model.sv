@@ -32,7 +32,11 @@ module fcp_reference_model;
   localparam int SLOT_LATENCY_LIMIT = 12;
   // Reads issued before a disable reaches the core leave within this many cycles of its response
   localparam int DISABLE_SLACK = 8;
+  // The drain after a CTRL.enable fall has ended this many cycles after the write response
+  localparam int DRAIN_LIMIT = 12;
   localparam int FIRST_FLIT_OFFSET = 2;
+  // A read or close issued at edge x is on the pins at x + ISSUE_TO_PINS
+  localparam int ISSUE_TO_PINS = 5;
 
   typedef struct {
     logic [511:0] data;
@@ -152,6 +156,19 @@ module fcp_reference_model;
   int lost_slack;
   bit last_flit_tag_bad;
 
+  // packets open on the pins and closes owed after a CTRL.enable fall
+  bit     pins_open [CIRCUIT_NUMBERS];
+  int     pins_packet [CIRCUIT_NUMBERS];
+  bit     close_owed [CIRCUIT_NUMBERS];
+  longint close_from [CIRCUIT_NUMBERS];
+  longint close_by [CIRCUIT_NUMBERS];
+  int     close_epoch [CIRCUIT_NUMBERS];
+  longint close_edge [CIRCUIT_NUMBERS];
+  bit     draining;
+  longint drain_from;
+  longint lost_edges [$];
+  int     disable_closes;
+
   // traffic totals
   longint flits_seen;
   longint words_accepted;
@@ -171,7 +188,9 @@ module fcp_reference_model;
     broken_packets = 0;
     cut_packets = 0;
     closed_packets = 0;
+    disable_closes = 0;
     last_flit_tag_bad = 0;
+    lost_edges.delete();
     for (int c = 0; c < CIRCUIT_NUMBERS; c++)
       broken_circuits[c] = 0;
     words_accepted = 0;
@@ -212,6 +231,18 @@ module fcp_reference_model;
     counters_exact = 1;
     lost_exact = 1;
     disable_edge = 0;
+    clear_closes();
+  endfunction
+
+  // A core or chip reset forgets every close still owed
+  function automatic void clear_closes();
+    for (int c = 0; c < CIRCUIT_NUMBERS; c++) begin
+      pins_open[c] = 0;
+      pins_packet[c] = 0;
+      close_owed[c] = 0;
+      close_edge[c] = -1;
+    end
+    draining = 0;
   endfunction
 
   function automatic void clear_counters();
@@ -285,6 +316,53 @@ module fcp_reference_model;
   function automatic void discard_rings();
     drop_everything();
     lost_exact = 0;
+    owe_closes();
+  endfunction
+
+  // Called before the CTRL write that clears the enable, so the fall comes later
+  function automatic void disable_start(longint clock_edge);
+    draining = 1;
+    drain_from = clock_edge;
+  endfunction
+
+  // After the drain every circuit whose last flit on the pins did not end its packet owes one
+  // close, whether the reason is the fall or an earlier lost boundary. A lost boundary during the
+  // drain may drop a close and make it owed again later.
+  function automatic void owe_closes();
+    longint by = disable_edge + DRAIN_LIMIT;
+    foreach (lost_edges[i])
+      if (lost_edges[i] >= drain_from && lost_edges[i] + LOST_BOUNDARY_SLACK > by)
+        by = lost_edges[i] + LOST_BOUNDARY_SLACK;
+    for (int c = 0; c < circuits; c++)
+      if (pins_open[c] && !close_owed[c]) begin
+        close_owed[c] = 1;
+        close_from[c] = drain_from;
+        close_by[c] = by;
+        close_epoch[c] = boundaries.size() > 0 ? boundaries[boundaries.size() - 1].epoch : 0;
+      end
+    draining = 0;
+  endfunction
+
+  function automatic int closes_outstanding();
+    int count = 0;
+    for (int c = 0; c < circuits; c++)
+      if (close_owed[c] || (draining && pins_open[c]))
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit lost_between(longint first, longint last);
+    foreach (lost_edges[i])
+      if (lost_edges[i] >= first && lost_edges[i] <= last)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit swapped_between(int first_epoch, int last_epoch);
+    foreach (swap_epoch[i])
+      if (swap_epoch[i] > first_epoch && swap_epoch[i] <= last_epoch)
+        return 1;
+    return 0;
   endfunction
 
   function automatic int calendar_select(int epoch);
@@ -447,6 +525,7 @@ module fcp_reference_model;
         boundaries[i].eligible = 0;
     drop_everything();
     clear_counters();
+    clear_closes();
     for (int c = 0; c < circuits; c++)
       tokens_from[c] = clock_edge + 100000;
   endfunction
@@ -471,6 +550,14 @@ module fcp_reference_model;
       breakable[c] = 1;
       breakable_words[c] = LOST_WORD_WINDOW;
     end
+
+    // A close in flight toward the lost boundary is dropped and owed again
+    lost_edges.push_back(clock_edge);
+    if (lost_edges.size() > 16)
+      void'(lost_edges.pop_front());
+    for (int c = 0; c < circuits; c++)
+      if (close_owed[c] && close_by[c] < clock_edge + LOST_BOUNDARY_SLACK)
+        close_by[c] = clock_edge + LOST_BOUNDARY_SLACK;
   endfunction
 
   // credits
@@ -557,6 +644,7 @@ module fcp_reference_model;
     for (int i = 0; i + 1 < boundaries.size(); i++) begin
       if (!boundaries[i].judged && boundaries[i + 1].clock_edge + 1 < clock_edge) begin
         boundaries[i].judged = 1;
+        judge_close(i);
         if (report_short_slots && boundaries[i].owner >= 0 && boundaries[i].clock_edge >= report_from &&
             boundaries[i].clock_edge < report_until && boundaries[i].flits < 4 * (1 << slot_shift))
           $display("BENCH INFO slot %0d at edge %0d, circuit %0d: %0d flits, first at +%0d, %0d words queued",
@@ -580,6 +668,27 @@ module fcp_reference_model;
         end
       end
     end
+  endfunction
+
+  // A close owed two cycles before the slot's last issue edge must have left in the slot
+  function automatic void judge_close(int i);
+    int c = boundaries[i].owner;
+    longint last_issue = boundaries[i + 1].clock_edge - ISSUE_TO_PINS;
+    if (c < 0 || boundaries[i].alternative != OWNER_UNKNOWN || boundaries[i].serve != SERVE_MUST || !close_owed[c])
+      return;
+    if (boundaries[i + 1].count != boundaries[i].count + (1 << slot_shift) ||
+        lost_between(boundaries[i].clock_edge - LOST_BOUNDARY_SLACK, boundaries[i + 1].clock_edge))
+      return;
+    if (close_by[c] + 2 <= last_issue)
+      fail($sformatf("circuit %0d owes a close from edge %0d at the latest, but its slot %0d (boundary edge %0d) passed without it",
+                     c, close_by[c], boundaries[i].slot, boundaries[i].clock_edge));
+  endfunction
+
+  function automatic int slot_at(longint clock_edge);
+    for (int i = boundaries.size() - 1; i >= 0; i--)
+      if (boundaries[i].clock_edge + FIRST_FLIT_OFFSET <= clock_edge)
+        return i;
+    return -1;
   endfunction
 
   function automatic void check_owner(longint clock_edge, int c);
@@ -692,6 +801,63 @@ module fcp_reference_model;
     return !(head_ends && flit_matches(head, flit_position[c], flit));
   endfunction
 
+  // The flit is the head word's own last flit, which ends its packet at the MAC
+  function automatic bit ends_head(int c, logic [255:0] flit);
+    word_t head;
+    if (pending[c].size() == 0)
+      return 0;
+    head = pending[c][0];
+    return (head.eop || head.ecc == ECC_BAD_TAG) && flit_position[c] + 1 == word_flits(head) &&
+           flit_matches(head, flit_position[c], flit);
+  endfunction
+
+  // Once a CTRL.enable fall has reached the core, the next flit of a circuit left open on the pins
+  // may be its close. A close of a lost boundary with the rest still queued takes the usual path.
+  function automatic bit takes_close(int c, logic [255:0] flit, bit sop, bit eop, bit error);
+    if (sop || !eop || !error)
+      return 0;
+    if (close_owed[c])
+      return 1;
+    if (!draining || !pins_open[c] || ends_head(c, flit))
+      return 0;
+    return !(breakable[c] && closes_cut_packet(c, flit, sop, eop, error));
+  endfunction
+
+  // The close goes at the first issue edge of a slot of its circuit at least two cycles after it
+  // became owed, so it is the slot's first flit when it was owed before the slot began
+  function automatic void close_out(longint clock_edge, int c, logic [255:0] flit, int bytes);
+    int index = slot_at(clock_edge);
+    if (flit !== '0 || bytes != 0)
+      fail($sformatf("circuit %0d close flit at edge %0d: mac_flit or mac_bytes (%0d) is not 0", c, clock_edge, bytes));
+    if (close_owed[c]) begin
+      if (clock_edge - ISSUE_TO_PINS < close_from[c])
+        fail($sformatf("circuit %0d close at edge %0d was issued before the CTRL write at edge %0d that cleared the enable",
+                       c, clock_edge, close_from[c]));
+      // The first slot after a lock may hand its circuit over late
+      if (index >= 0 && boundaries[index].owner == c && boundaries[index].serve == SERVE_MUST) begin
+        if (boundaries[index].clock_edge - 3 >= close_by[c] + 2) begin
+          if (clock_edge != boundaries[index].clock_edge + FIRST_FLIT_OFFSET)
+            fail($sformatf("circuit %0d close at edge %0d is not the first flit of its slot (boundary edge %0d), though owed from edge %0d",
+                           c, clock_edge, boundaries[index].clock_edge, close_by[c]));
+        end else if (clock_edge - ISSUE_TO_PINS > close_by[c] + 3)
+          fail($sformatf("circuit %0d close at edge %0d comes after the first issue edge of its running slot (boundary edge %0d) since edge %0d",
+                         c, clock_edge, boundaries[index].clock_edge, close_by[c]));
+      end
+      if (index >= 0 && !lost_between(close_from[c], clock_edge) && !swapped_between(close_epoch[c], boundaries[index].epoch) &&
+          clock_edge > close_by[c] + 256 * 4 * (1 << slot_shift) + FIRST_FLIT_OFFSET)
+        fail($sformatf("circuit %0d close at edge %0d, more than an epoch after it was owed at edge %0d",
+                       c, clock_edge, close_by[c]));
+    end
+    if (packets.exists(pins_packet[c])) begin
+      packets[pins_packet[c]].closed = 1;
+      packets[pins_packet[c]].sent_flits++;
+    end
+    disable_closes++;
+    close_edge[c] = clock_edge;
+    pins_open[c] = 0;
+    close_owed[c] = 0;
+  endfunction
+
   // Searches the lost-boundary window for the word that the flit continues with
   function automatic int find_after_gap(int c, logic [255:0] flit, output int position);
     int flits_skipped = 0;
@@ -733,12 +899,23 @@ module fcp_reference_model;
       fail($sformatf("flit for circuit %0d at edge %0d", c, clock_edge));
       return;
     end
-    if (!enabled && clock_edge > disable_edge + DISABLE_SLACK)
-      fail($sformatf("circuit %0d flit at edge %0d, after the port was disabled at edge %0d", c, clock_edge, disable_edge));
     check_owner(clock_edge, c);
     last_flit_edge[c] = clock_edge;
 
     skip_dropped(c);
+    if (takes_close(c, flit, sop, eop, error)) begin
+      close_out(clock_edge, c, flit, bytes);
+      return;
+    end
+    if (close_owed[c])
+      fail($sformatf("circuit %0d flit at edge %0d comes before the close that the circuit owes", c, clock_edge));
+    if (!enabled && clock_edge > disable_edge + DISABLE_SLACK)
+      fail($sformatf("circuit %0d flit at edge %0d, after the port was disabled at edge %0d", c, clock_edge, disable_edge));
+    if (!sop && eop && error && flit === '0 && bytes == 0 && !ends_head(c, flit) &&
+        !(breakable[c] && closes_cut_packet(c, flit, sop, eop, error))) begin
+      fail($sformatf("circuit %0d close flit at edge %0d, but the circuit owes no close", c, clock_edge));
+      return;
+    end
     while (pending[c].size() > 0 && packets[pending[c][0].packet].state == PACKET_MAYBE &&
            !packets[pending[c][0].packet].started && flit_position[c] == 0 &&
            !flit_matches(pending[c][0], 0, flit)) begin
@@ -770,6 +947,7 @@ module fcp_reference_model;
       closed_packets++;
       broken_packets++;
       broken_circuits[c] = 1;
+      pins_open[c] = 0;
       return;
     end
 
@@ -862,6 +1040,8 @@ module fcp_reference_model;
     packets[id].started = 1;
     packets[id].sent_flits++;
     last_flit_tag_bad = word.ecc == ECC_BAD_TAG;
+    pins_open[c] = last_flit_tag_bad ? flit_position[c] + 1 != word_flits(word) : !eop;
+    pins_packet[c] = id;
 
     if (word.ecc == ECC_BAD_TAG && flit_position[c] + 1 == word_flits(word)) begin
       advance(c);
@@ -946,6 +1126,9 @@ module fcp_reference_model;
 
   function automatic void final_check();
     judge_slots(64'h7fff_ffff_ffff_ffff);
+    for (int c = 0; c < circuits; c++)
+      if (close_owed[c])
+        fail($sformatf("circuit %0d still owes the close that became owed by edge %0d", c, close_by[c]));
     for (int c = 0; c < circuits; c++) begin
       skip_dropped(c);
       foreach (pending[c][i]) begin

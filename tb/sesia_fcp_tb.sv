@@ -272,14 +272,17 @@ module sesia_fcp_tb;
     if (mac_check_on && mac_valid === 1'b1) begin
       mac_flits_total++;
       last_mac_edge = core_edge;
-      if (int'(mac_circuit) == watched_circuit)
+      if (int'(mac_circuit) == watched_circuit) begin
         watched_edges.push_back(core_edge);
+        watched_kinds.push_back(mac_sop ? "sop" : (mac_eop && mac_error && mac_flit === '0 && mac_bytes == 5'd0) ? "close" : "flit");
+      end
       if (measure_on && core_edge >= egress_window_first && core_edge <= egress_window_last)
         egress_flits++;
       if (count_circuit_flits)
         circuit_flits[mac_circuit]++;
       model.flit_out(core_edge, int'(mac_circuit), mac_flit, mac_sop, mac_eop, int'(mac_bytes), mac_error);
-      mac_framing(int'(mac_circuit), mac_sop, mac_eop, mac_error, model.last_flit_tag_bad);
+      mac_framing(int'(mac_circuit), mac_sop, mac_eop, mac_error, model.last_flit_tag_bad,
+                  mac_flit === '0 && mac_bytes == 5'd0);
     end else if (mac_check_on && mac_valid !== 1'b0)
       fail("mac_valid is unknown");
     if (quiet_check_on)
@@ -497,7 +500,14 @@ module sesia_fcp_tb;
   longint     last_mac_edge;
   int         watched_circuit;
   longint     watched_edges [$];
+  string      watched_kinds [$];
   bit         model_checks_on;
+
+  function automatic void watch_circuit(int c);
+    watched_circuit = c;
+    watched_edges.delete();
+    watched_kinds.delete();
+  endfunction
 
   function automatic void queue_packet(int c, int words, int last_bytes);
     for (int i = 0; i < words; i++) begin
@@ -626,15 +636,24 @@ module sesia_fcp_tb;
   //--------------------------------------------------------------------------
   // Every packet on the mac_ pins starts with mac_sop and ends with mac_eop, and one that lost
   // words ends with mac_error (the model judges which packets lost words). A word whose tag
-  // had a double error has no defined start, and the last flit of it ends its packet.
+  // had a double error has no defined start, and the last flit of it ends its packet. A packet
+  // left open by a lost boundary or a CTRL.enable fall ends with one close flit.
   bit mac_open [128];
   bit mac_tainted [128];
-  int mac_cut_by_disable;
+  int mac_closes;
 
-  function automatic void mac_framing(int c, bit sop, bit eop, bit error, bit tag_bad);
+  function automatic void mac_framing(int c, bit sop, bit eop, bit error, bit tag_bad, bit empty);
     if (tag_bad) begin
       mac_open[c] = !eop;
       mac_tainted[c] = !eop;
+      return;
+    end
+    if (!sop && eop && error && empty) begin
+      if (!mac_open[c])
+        fail($sformatf("circuit %0d: close flit with no packet open on the pins", c));
+      mac_closes++;
+      mac_open[c] = 0;
+      mac_tainted[c] = 0;
       return;
     end
     if (sop) begin
@@ -657,6 +676,20 @@ module sesia_fcp_tb;
       mac_open[c] = 0;
       mac_tainted[c] = 0;
     end
+  endfunction
+
+  function automatic int mac_packets_open();
+    int count = 0;
+    for (int c = 0; c < 128; c++)
+      if (mac_open[c] && !mac_tainted[c])
+        count++;
+    return count;
+  endfunction
+
+  function automatic void mac_framing_final();
+    for (int c = 0; c < 128; c++)
+      if (mac_open[c] && !mac_tainted[c])
+        fail($sformatf("circuit %0d: a packet began on the mac_ pins and never ended", c));
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1376,29 +1409,65 @@ module sesia_fcp_tb;
   endtask
 
   task automatic enable_port(bit value);
-    $display("BENCH INFO edge %0d: CTRL.enable written %0d", core_edge, value);
-    ready_expected = 0;
     if (value) begin
+      $display("BENCH INFO edge %0d: CTRL.enable written 1", core_edge);
+      ready_expected = 0;
       clear_allowed = 1;
       noc_ready_barred = 1;
       noc_ready_barred_after = core_edge;
       model.set_enable(1, core_edge);
       write_register(ADDR_CTRL, 32'h1, RESP_OKAY);
     end else begin
-      write_register(ADDR_CTRL, 32'h0, RESP_OKAY);
-      model.set_enable(0, core_edge);
-      noc_ready_barred = 1;
-      noc_ready_barred_after = core_edge;
-
-      // Reads already issued still leave, then every ring is empty. The specification gives the
-      // MAC no end for a packet cut this way, so the bench only counts them.
-      wait_core(model.DISABLE_SLACK + 2);
-      model.discard_rings();
-      for (int c = 0; c < 128; c++)
-        if (mac_open[c] && !mac_tainted[c])
-          mac_cut_by_disable++;
-      mac_framing_reset();
+      clear_enable();
+      settle_disable();
     end
+  endtask
+
+  task automatic clear_enable();
+    $display("BENCH INFO edge %0d: CTRL.enable written 0", core_edge);
+    ready_expected = 0;
+    if (model.enabled)
+      model.disable_start(core_edge);
+    write_register(ADDR_CTRL, 32'h0, RESP_OKAY);
+    model.set_enable(0, core_edge);
+    noc_ready_barred = 1;
+    noc_ready_barred_after = core_edge;
+  endtask
+
+  // Reads already issued still leave, then every ring is empty and each packet left open on the
+  // pins owes a close
+  task automatic settle_disable();
+    wait_core(model.DISABLE_SLACK + 2);
+    model.discard_rings();
+  endtask
+
+  task automatic expect_closes_pending(bit value);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[5] !== value)
+      fail($sformatf("STATUS.closes_pending reads %0d, expected %0d (the model owes %0d closes)",
+                     status[5], value, model.closes_outstanding()));
+    if (value != (model.closes_outstanding() > 0))
+      fail($sformatf("the model owes %0d closes where the test expects closes_pending %0d", model.closes_outstanding(), value));
+  endtask
+
+  // Software waits for closes_pending to fall before it changes the rings, the configuration or
+  // the calendar. The last close is on the pins a cycle after the bit falls.
+  task automatic wait_closes_sent(int timeout_cycles);
+    logic [31:0] status;
+    longint deadline;
+    deadline = core_edge + timeout_cycles;
+    do begin
+      read_register(ADDR_STATUS, status);
+      if (status[5] !== 1'b0)
+        wait_half(8);
+    end while (status[5] !== 1'b0 && core_edge < deadline);
+    if (status[5] !== 1'b0)
+      fail($sformatf("STATUS.closes_pending still 1 after %0d core cycles", timeout_cycles));
+    wait_core(8);
+    if (model.closes_outstanding() > 0 || mac_packets_open() > 0)
+      fail($sformatf("STATUS.closes_pending read 0 while %0d closes were owed and %0d packets open on the pins",
+                     model.closes_outstanding(), mac_packets_open()));
   endtask
 
   int configured_shift;
@@ -1480,6 +1549,8 @@ module sesia_fcp_tb;
     model.settle_lost();
     if (model.must_words() > 0)
       fail($sformatf("%0d words of accepted packets have not left by the drain deadline", model.must_words()));
+    while ((model.closes_outstanding() > 0 || mac_packets_open() > 0) && core_edge < deadline)
+      @(core_tick);
     do begin
       credits_home = 1;
       for (int c = 0; c < model.circuits; c++)
@@ -1525,13 +1596,14 @@ module sesia_fcp_tb;
 
   task automatic finish_run();
     model.final_check();
+    mac_framing_final();
     $display("BENCH INFO test %s: %0d words sent, %0d flits seen, %0d packets completed, %0d slots judged, worst slot latency %0d",
              test_name, words_sent, mac_flits_total, model.packets_completed, model.judged_slots, model.worst_latency);
     $display("BENCH INFO expected counts since the last clear: %0d drops, %0d over-long, %0d corrected, %0d uncorrectable, %0d lost flits; %0d credit clears",
              model.drops, model.overlong, model.ecc_corrected, model.ecc_uncorrected, model.lost_flits, clears_seen);
-    if (mac_cut_by_disable > 0)
-      $display("BENCH INFO %0d packets were partly on the mac_ pins when the port was disabled, and never ended there",
-               mac_cut_by_disable);
+    if (mac_closes > 0)
+      $display("BENCH INFO %0d close flits, %0d of them for packets left open by a CTRL.enable fall",
+               mac_closes, model.disable_closes);
     $display("BENCH INFO test %s ends with %0d bench errors and %0d model errors so far",
              test_name, bench_errors, earlier_model_errors + model.errors);
   endtask
@@ -2272,8 +2344,7 @@ module sesia_fcp_tb;
     // burst after an idle spell
     generator_on[single] = 0;
     wait_core(700);
-    watched_circuit = single;
-    watched_edges.delete();
+    watch_circuit(single);
     for (int i = 0; i < 20; i++)
       queue_packet(single, 1, 19);
     wait_core(600);
@@ -2646,11 +2717,12 @@ module sesia_fcp_tb;
     if (model.broken_packets < span / 2)
       fail($sformatf("only %0d packets were broken by %0d jumps", model.broken_packets, span));
 
-    // a disable clears the broken-packet flags with the rings
+    // a disable ends every broken or open packet with a close in its circuit's slot
     traffic(1);
     wait_core(300);
     jump_burst(0, span, length, 1);
     enable_port(0);
+    wait_closes_sent(2000);
 
     // the same on the highest circuits
     timejump_rings(top, span);
@@ -2998,7 +3070,7 @@ module sesia_fcp_tb;
   // takes away the boundary of its next slot, two slots later, so reads issued toward it for the
   // second packet are lost, and the circuit is served again from resume_slot. Outcomes: 0 nothing
   // more of the second packet leaves, 1 it is closed, 2 it is closed or left whole, 3 the port is
-  // disabled before the close.
+  // disabled and enabled again before the close, which still leaves first in the next slot.
   task automatic cut_case(int c, int fill_slot, int resume_slot, int first_words, int second_words, int qtr_before,
                           int expected);
     int length;
@@ -3053,8 +3125,8 @@ module sesia_fcp_tb;
           fail($sformatf("the jump cut %0d packets, expected 1", model.cut_packets - cuts_before));
       end
       3: begin
-        if (model.packets[second_id].closed || model.packets[second_id].sent_flits != 16 - 2 * first_words)
-          fail($sformatf("packet %0d was cut before a disable, but %0d of its flits left (closed %0d)",
+        if (!model.packets[second_id].closed || model.packets[second_id].sent_flits != 16 - 2 * first_words + 1)
+          fail($sformatf("packet %0d was cut before a disable and not closed with one flit after it (%0d flits, closed %0d)",
                          second_id, model.packets[second_id].sent_flits, model.packets[second_id].closed));
         read_register(ADDR_LOST_FLITS, lost);
         model.rebase_lost(int'(lost[15:0]));
@@ -3089,7 +3161,7 @@ module sesia_fcp_tb;
     cut_case(5, 100, 150, 6, 3, 0, 1);
     // the jump seen one clk_qtr cycle earlier
     cut_case(5, 100, 150, 6, 6, 1, 2);
-    // the close and the discard are forgotten when the port is disabled
+    // a disable empties the ring, and the close still owed leaves after it
     cut_case(5, 100, 150, 6, 6, 0, 3);
     cut_case(36, 110, 200, 6, 6, 0, 1);
     cut_case(36, 110, 200, 6, 6, 0, 3);
@@ -3108,6 +3180,304 @@ module sesia_fcp_tb;
     end
     drain(8000);
     $display("BENCH INFO %0d packets cut, %0d of them closed with mac_eop and mac_error", model.cut_packets, model.closed_packets);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Packets left open by a CTRL.enable fall
+  //--------------------------------------------------------------------------
+  // A write requested at a clk_half drive point has its address handshake four core edges later
+  task automatic wait_write_slot(longint address_edge);
+    while (core_edge < address_edge - 4)
+      @(core_tick);
+    if (core_edge != address_edge - 4 || !clk_half_bench)
+      fail($sformatf("a write handshake at edge %0d cannot be placed from edge %0d", address_edge, core_edge));
+    if (write_request)
+      fail($sformatf("the write channel is still busy when the write for edge %0d is due", address_edge));
+  endtask
+
+  function automatic void check_address_edge(longint address_edge, string what);
+    if (last_aw_edge != address_edge)
+      fail($sformatf("%s: address handshake at edge %0d, wanted %0d", what, last_aw_edge, address_edge));
+  endfunction
+
+  // The watched circuit's flits, as edges after the reference edge
+  function automatic string watched_text(longint reference, string name);
+    string text = "";
+    foreach (watched_edges[i])
+      text = {text, $sformatf(" %s@%s%s%0d", watched_kinds[i], name, watched_edges[i] >= reference ? "+" : "",
+                              watched_edges[i] - reference)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // From edge b on, the watched circuit sends one close at b+2 and then, when words are expected,
+  // the first flit of its next packet at b+4. Earlier flits are not judged.
+  function automatic void expect_close_first(longint b, bit words, string when);
+    int first = -1;
+    foreach (watched_edges[i])
+      if (first < 0 && watched_edges[i] >= b)
+        first = i;
+    if (first < 0 || watched_edges[first] != b + 2 || watched_kinds[first] != "close")
+      fail($sformatf("circuit %0d %s: no close flit at b+2 (boundary edge %0d), flits seen:%s",
+                     watched_circuit, when, b, watched_text(b, "b")));
+    else if (words && (first + 1 >= watched_edges.size() || watched_edges[first + 1] != b + 4 ||
+                       watched_kinds[first + 1] != "sop"))
+      fail($sformatf("circuit %0d %s: the close is not followed by a mac_sop flit at b+4, flits seen:%s",
+                     watched_circuit, when, watched_text(b, "b")));
+    else if (!words && first + 1 < watched_edges.size())
+      fail($sformatf("circuit %0d %s: flits after the close with no words queued, flits seen:%s",
+                     watched_circuit, when, watched_text(b, "b")));
+  endfunction
+
+  // STATUS reads with the edges of their address handshake and of their data
+  longint status_address_edges [$];
+  longint status_data_edges [$];
+  bit     status_pending [$];
+
+  task automatic poll_closes_pending(longint until_edge);
+    logic [31:0] status;
+    status_address_edges.delete();
+    status_data_edges.delete();
+    status_pending.delete();
+    while (core_edge < until_edge) begin
+      read_register(ADDR_STATUS, status);
+      status_address_edges.push_back(last_ar_edge);
+      status_data_edges.push_back(core_edge);
+      status_pending.push_back(status[5]);
+    end
+  endtask
+
+  // The bit is 1 from the fall until about the cycle in which the close reaches the pins at
+  // close_pins. A read returns the value of one cycle between its handshake and its data, so
+  // only reads wholly inside either span, two cycles clear of the close, are judged, and each
+  // span needs one.
+  function automatic void check_pending_reads(longint fall_by, longint close_pins);
+    int high = 0;
+    int low = 0;
+    string text = "";
+    foreach (status_pending[i]) begin
+      text = {text, $sformatf(" %0d@%0d..%0d", status_pending[i], status_address_edges[i] - close_pins,
+                              status_data_edges[i] - close_pins)};
+      if (status_address_edges[i] >= fall_by && status_data_edges[i] <= close_pins - 2) begin
+        high++;
+        if (status_pending[i] !== 1'b1)
+          fail($sformatf("STATUS.closes_pending read 0 between the fall (by edge %0d) and the close at edge %0d (read from edge %0d to %0d)",
+                         fall_by, close_pins, status_address_edges[i], status_data_edges[i]));
+      end else if (status_address_edges[i] >= close_pins + 2) begin
+        low++;
+        if (status_pending[i] !== 1'b0)
+          fail($sformatf("STATUS.closes_pending read 1 after the close at edge %0d (read from edge %0d to %0d)",
+                         close_pins, status_address_edges[i], status_data_edges[i]));
+      end
+    end
+    $display("BENCH INFO STATUS.closes_pending reads, value@handshake..data relative to the close:%s", text);
+    if (high == 0 || low == 0)
+      fail($sformatf("STATUS was read %0d times while the close was owed and %0d times after it, one of each is needed",
+                     high, low));
+  endfunction
+
+  // Slots of 16 core cycles. Circuit a owns slots 40 and 43, so the boundary of its next slot is
+  // 32 cycles after the last word of slot 40. Circuit b owns slot 80 alone. Circuits c and d fill a
+  // slot, lose the next one to a jump and resume later; d owns two slots there so the rest of its
+  // cut packet is read across the fall.
+  task automatic run_disable_close();
+    int a;
+    int b;
+    int c;
+    int d;
+    int length;
+    int epoch;
+    int packet_id;
+    longint fill;
+    longint start;
+    longint boundary;
+    longint fall_address;
+    longint fall_response;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    chip_reset(40);
+    a = model.circuits > 32 ? 32 : model.circuits - 1;
+    b = 20;
+    c = 24;
+    d = 28;
+    select_circuits(b, 4, 3);
+    active_circuits.push_back(a);
+    ring_override[d] = 24;
+    for (int s = 0; s < 256; s++)
+      calendar_custom[s] = -1;
+    calendar_custom[40] = a;
+    calendar_custom[43] = a;
+    calendar_custom[80] = b;
+    calendar_custom[120] = c;
+    calendar_custom[122] = c;
+    calendar_custom[160] = c;
+    calendar_custom[200] = d;
+    calendar_custom[202] = d;
+    calendar_custom[230] = d;
+    calendar_custom[231] = d;
+    set_up(2, 16, 16, 32, 64, 256, 0);
+    length = slot_length();
+    expect_closes_pending(0);
+
+    // The packet's first word is the last one of slot 40. CTRL.enable is cleared 8 cycles after its
+    // first flit and set again 22 cycles after it, so the close must be the first flit of slot 43.
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 28) * length);
+    queue_packet(a, 7, 63);
+    queue_packet(a, 4, 63);
+    while (!sender_idle())
+      @(half_tick);
+    packet_id = model.next_packet_id - 1;
+    watch_circuit(a);
+    fill = edge_of_count((longint'(epoch) * 256 + 40) * length);
+    start = fill + 16;
+    boundary = edge_of_count((longint'(epoch) * 256 + 43) * length);
+    wait_write_slot(start + 8);
+    clear_enable();
+    check_address_edge(start + 8, "CTRL = 0");
+    fall_address = last_aw_edge;
+    fall_response = last_bresp_edge;
+    fork
+      settle_disable();
+      poll_closes_pending(boundary + 24);
+      begin
+        wait_write_slot(start + 22);
+        enable_port(1);
+        check_address_edge(start + 22, "CTRL = 1");
+      end
+    join
+    $display("BENCH INFO circuit %0d, fall in mid-packet: CTRL = 0 handshake at t+%0d, response at t+%0d, boundary at t+%0d, flits:%s",
+             a, fall_address - start, fall_response - start, boundary - start, watched_text(start, "t"));
+    if (model.packets[packet_id].sent_flits != 3 || !model.packets[packet_id].closed ||
+        watched_edges.size() != 17 || watched_edges[14] != start || watched_kinds[14] != "sop")
+      fail($sformatf("circuit %0d: packet %0d did not start at edge t = %0d and end with its close (%0d flits, closed %0d), flits seen:%s",
+                     a, packet_id, start, model.packets[packet_id].sent_flits, model.packets[packet_id].closed,
+                     watched_text(start, "t")));
+    expect_close_first(boundary, 0, "after a disable of 14 cycles in mid-packet");
+    check_pending_reads(fall_response, boundary + 2);
+    expect_closes_pending(0);
+
+    // Left disabled until the circuit's slot in the next epoch
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 68) * length);
+    queue_packet(b, 12, 63);
+    while (!sender_idle())
+      @(half_tick);
+    watch_circuit(b);
+    fill = edge_of_count((longint'(epoch) * 256 + 80) * length);
+    wait_write_slot(fill + 24);
+    enable_port(0);
+    expect_closes_pending(1);
+    wait_slot_edge(epoch + 1, 70, 0);
+    expect_closes_pending(1);
+    wait_slot_edge(epoch + 1, 82, 0);
+    boundary = edge_of_count((longint'(epoch + 1) * 256 + 80) * length);
+    expect_close_first(boundary, 0, "with the port left disabled");
+    expect_closes_pending(0);
+    enable_port(1);
+
+    // A close owed at a lost boundary is kept through the fall, and goes ahead of the next packet
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 108) * length);
+    queue_packet(c, 6, 63);
+    queue_packet(c, 6, 63);
+    while (!sender_idle())
+      @(half_tick);
+    watch_circuit(c);
+    jump_before_boundary((longint'(epoch) * 256 + 122) * length, 0, (longint'(epoch) * 256 + 130) * length + 2);
+    wait_qtr(2);
+    enable_port(0);
+    expect_closes_pending(1);
+    enable_port(1);
+    queue_packet(c, 2, 63);
+    wait_slot_edge(epoch, 162, 0);
+    boundary = edge_of_count((longint'(epoch) * 256 + 160) * length);
+    expect_close_first(boundary, 1, "after a close owed at a lost boundary met a fall");
+    expect_closes_pending(0);
+
+    // The fall comes while the rest of a packet cut at a lost boundary is read and discarded,
+    // after its close
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 188) * length);
+    queue_packet(d, 6, 63);
+    queue_packet(d, 16, 63);
+    while (!sender_idle())
+      @(half_tick);
+    packet_id = model.next_packet_id - 1;
+    watch_circuit(d);
+    jump_before_boundary((longint'(epoch) * 256 + 202) * length, 0, (longint'(epoch) * 256 + 218) * length + 2);
+    boundary = edge_of_count((longint'(epoch) * 256 + 230) * length);
+    wait_write_slot(boundary);
+    enable_port(0);
+    check_address_edge(boundary, "CTRL = 0");
+    $display("BENCH INFO circuit %0d, fall while the rest of a cut packet is discarded: CTRL = 0 handshake at b+%0d, response at b+%0d, packet %0d left %0d flits, flits:%s",
+             d, last_aw_edge - boundary, last_bresp_edge - boundary, packet_id, model.packets[packet_id].sent_flits,
+             watched_text(boundary, "b"));
+    wait_slot_edge(epoch, 234, 0);
+    expect_close_first(boundary, 0, "when the port is disabled during the discard");
+    expect_closes_pending(0);
+    enable_port(1);
+    queue_packet(d, 2, 63);
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 188) * length);
+    wait_slot_edge(epoch, 202, 0);
+    boundary = edge_of_count((longint'(epoch) * 256 + 200) * length);
+    if (watched_edges.size() < 4 || watched_edges[watched_edges.size() - 4] != boundary + 2 ||
+        watched_kinds[watched_edges.size() - 4] != "sop")
+      fail($sformatf("circuit %0d: the packet after the disable did not leave whole from b+2, flits seen:%s",
+                     d, watched_text(boundary, "b")));
+
+    // A close in flight at a lost boundary is owed again and leaves in the first slot served after
+    // the relock, without a count in LOST_FLITS
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 68) * length);
+    queue_packet(b, 12, 63);
+    while (!sender_idle())
+      @(half_tick);
+    watch_circuit(b);
+    fill = edge_of_count((longint'(epoch) * 256 + 80) * length);
+    wait_write_slot(fill + 24);
+    enable_port(0);
+    read_register(ADDR_LOST_FLITS, lost_before);
+    jump_time((longint'(epoch + 1) * 256 + 60) * length);
+    jump_before_boundary((longint'(epoch + 1) * 256 + 80) * length, 0, (longint'(epoch + 1) * 256 + 60) * length + 2);
+    expect_closes_pending(1);
+    wait_slot_edge(epoch + 1, 81, 0);
+    boundary = edge_of_count((longint'(epoch + 1) * 256 + 80) * length);
+    expect_close_first(boundary, 0, "after its close was dropped at a lost boundary");
+    read_register(ADDR_LOST_FLITS, lost_after);
+    if (lost_after[15:0] !== lost_before[15:0])
+      fail($sformatf("LOST_FLITS went from %0d to %0d when only a close was dropped", lost_before[15:0], lost_after[15:0]));
+    expect_closes_pending(0);
+
+    // A core reset clears a close still owed
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 68) * length);
+    enable_port(1);
+    queue_packet(b, 12, 63);
+    while (!sender_idle())
+      @(half_tick);
+    watch_circuit(b);
+    fill = edge_of_count((longint'(epoch) * 256 + 80) * length);
+    wait_write_slot(fill + 24);
+    enable_port(0);
+    expect_closes_pending(1);
+    @(core_tick);
+    assert_resets(1, 0, 0);
+    wait_core(CORE_RESET_CYCLES);
+    release_resets();
+    @(half_tick);
+    wait_clear(800);
+    expect_closes_pending(0);
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 68) * length);
+    wait_slot_edge(epoch, 82, 0);
+    if (watched_edges.size() != 16)
+      fail($sformatf("circuit %0d sent a flit after a core reset cleared its close, flits seen:%s",
+                     b, watched_text(fill, "b")));
+    enable_port(1);
+    watch_circuit(-1);
+    drain(4000);
     finish_run();
   endtask
 
@@ -3497,7 +3867,7 @@ module sesia_fcp_tb;
     half_outputs_previous = '0;
     mac_flits_total = 0;
     last_mac_edge = 0;
-    watched_circuit = -1;
+    watch_circuit(-1);
     noc_valid = 0;
     noc_data = '0;
     noc_circuit = '0;
@@ -3627,7 +3997,7 @@ module sesia_fcp_tb;
     ring_override.delete();
     active_circuits.delete();
     calendar_custom.delete();
-    mac_cut_by_disable = 0;
+    mac_closes = 0;
     pending_chip_edge = 0;
     pending_core_edge = 0;
     pending_half_edge = 0;
@@ -3717,6 +4087,11 @@ module sesia_fcp_tb;
         watchdog_cycles = 60000;
         watchdog_deadline = core_edge + watchdog_cycles;
         run_cut_packet();
+      end
+      "disable_close": begin
+        watchdog_cycles = 30000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_disable_close();
       end
       "clear_waiting": begin
         watchdog_cycles = 30000;
@@ -3810,7 +4185,8 @@ module sesia_fcp_tb;
 
     foreach (names[i]) begin
       if (i > 0) begin
-        int port_circuits = model.circuits;
+        int port_circuits;
+        port_circuits = model.circuits;
         earlier_model_errors += model.errors;
         model.initialise();
         model.circuits = port_circuits;
