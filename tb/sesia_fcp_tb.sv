@@ -3279,7 +3279,8 @@ module sesia_fcp_tb;
   // Slots of 16 core cycles. Circuit a owns slots 40 and 43, so the boundary of its next slot is
   // 32 cycles after the last word of slot 40. Circuit b owns slot 80 alone. Circuits c and d fill a
   // slot, lose the next one to a jump and resume later; d owns two slots there so the rest of its
-  // cut packet is read across the fall.
+  // cut packet is read across the fall. Late in the run calendar A takes B's layout without slot
+  // 80, for a swap during a disable.
   task automatic run_disable_close();
     int a;
     int b;
@@ -3288,6 +3289,7 @@ module sesia_fcp_tb;
     int length;
     int epoch;
     int packet_id;
+    int flits_at_fall;
     longint fill;
     longint start;
     longint boundary;
@@ -3448,6 +3450,51 @@ module sesia_fcp_tb;
     read_register(ADDR_LOST_FLITS, lost_after);
     if (lost_after[15:0] !== lost_before[15:0])
       fail($sformatf("LOST_FLITS went from %0d to %0d when only a close was dropped", lost_before[15:0], lost_after[15:0]));
+    expect_closes_pending(0);
+
+    // A swap during the disable to a calendar with no slot for the circuit
+    calendar_custom[80] = -1;
+    write_calendar_range(0, 255, 0);
+    calendar_custom[80] = b;
+    epoch = epoch_now() + 1;
+    jump_time((longint'(epoch) * 256 + 68) * length);
+    enable_port(1);
+    queue_packet(b, 12, 63);
+    while (!sender_idle())
+      @(half_tick);
+    watch_circuit(b);
+    fill = edge_of_count((longint'(epoch) * 256 + 80) * length);
+    wait_write_slot(fill + 24);
+    enable_port(0);
+    request_swap(0);
+    expect_closes_pending(1);
+    flits_at_fall = watched_edges.size();
+    if (!mac_open[b])
+      fail($sformatf("circuit %0d: no packet open on the pins after the fall, flits seen:%s", b, watched_text(fill, "b")));
+
+    // Time runs without a jump, so slot 80 of the next epoch passes with calendar A active
+    wait_slot_edge(epoch + 1, 1, 0);
+    expect_active(epoch + 1, 0);
+    expect_closes_pending(1);
+    wait_slot_edge(epoch + 1, 84, 0);
+    expect_closes_pending(1);
+    request_swap(0);
+    wait_slot_edge(epoch + 2, 1, 0);
+    expect_active(epoch + 2, 0);
+    expect_closes_pending(1);
+
+    // Calendar B again, and the close is the first flit of slot 80
+    boundary = edge_of_count((longint'(epoch + 2) * 256 + 80) * length);
+    wait_slot_edge(epoch + 2, 77, 0);
+    start = core_edge;
+    poll_closes_pending(boundary + 24);
+    $display("BENCH INFO circuit %0d, swaps during a disable: %0d flits up to the fall, then:%s", b, flits_at_fall,
+             watched_text(boundary, "b"));
+    if (watched_edges.size() != flits_at_fall + 1)
+      fail($sformatf("circuit %0d sent %0d flits after the fall, expected exactly one close, flits seen:%s",
+                     b, watched_edges.size() - flits_at_fall, watched_text(boundary, "b")));
+    expect_close_first(boundary, 0, "after a swap to a calendar without its slot and a swap back");
+    check_pending_reads(start, boundary + 2);
     expect_closes_pending(0);
 
     // A core reset clears a close still owed
@@ -4089,7 +4136,7 @@ module sesia_fcp_tb;
         run_cut_packet();
       end
       "disable_close": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 40000;
         watchdog_deadline = core_edge + watchdog_cycles;
         run_disable_close();
       end
