@@ -463,14 +463,15 @@ All five are serious, and each is fixed in the plan.
        during the disable takes effect at boundary 255 with a calendar that
        gives circuit 7 no slot, so its close is never sent.
      - serious
-     - The ECO's section of the specification (Closing packets at a
-       disable) says that such a close stays owed until a calendar that gives
-       the circuit a slot is active, and ``STATUS.closes_pending`` tells
-       software when every close has left.
-     - ``+test=disable_close``, with a swap during the disable and a circuit
-       without a slot at the fall
-     - fails on release 1.1's RTL and passes on the patched RTL
-       (``eco/tb.patch`` with and without ``eco/rtl.patch``)
+     - The specification (Closing packets at a disable) says that such a
+       close stays owed until a calendar that gives the circuit a slot is
+       active, and ``STATUS.closes_pending`` tells software when every close
+       has left. The current RTL carries the rule.
+     - ``+test=disable_close``, with a swap during the disable to a calendar
+       that gives the circuit no slot and a swap back
+     - fails on the RTL before the close at a disable, and on a copy of the
+       current RTL that drops an owed close at a swap; passes on the current
+       RTL
    * - R37
      - ``remove_fillers`` displaces fill, an added register changes the clock
        tree, and the router also moves neighbours and clock trunks. A keep

@@ -204,7 +204,10 @@ configuration subtrees reach 468.9 ps at SS, with 152.1 ps of skew.
 The divider has no reset. In a four-state simulation of the chip the
 block's divided clocks, and every output on them, stay X until a sync pulse
 arrives, so such a simulation must send a pulse, during or after the chip
-reset, before it judges those outputs.
+reset, before it judges those outputs. The chip reset may be released before
+that pulse. The calendar macros power up unknown, and a four-state macro model
+gives X where the chip reads a word that fails its check as an idle slot, so
+such a simulation should clear the calendar macros' contents at time 0.
 
 Ports on the divided clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,11 +372,13 @@ reset cuts a packet that has already started on the ``mac_`` pins with neither `
 that circuit carries ``mac_sop``, so the MAC must treat a core reset as the
 end of every packet in flight.
 
-Clearing ``CTRL.enable`` cuts a packet that is partly on the ``mac_`` pins in
-the same way, and the MAC cannot see that bit. Software must let the
-circuits drain before it disables the port, or the MAC must treat the
-disable like a core reset (Sesia-FCP specification, section Disabling the
-port in mid-packet).
+Clearing ``CTRL.enable`` does not cut a packet in this way. The reads already
+issued leave, and every packet that has begun on the ``mac_`` pins is ended by
+one close flit (``mac_eop`` and ``mac_error``) in its circuit's own slot,
+whether the port is enabled again or not. ``STATUS.closes_pending`` reads 1
+until the last close has left, and software waits for 0 before it swaps the
+calendar, writes ``RING`` or ``CONFIG``, or hands the port over (Sesia-FCP
+specification, section Closing packets at a disable).
 
 A word whose tag has an uncorrectable error ends its packet at the MAC. Every
 flit of it carries ``mac_error``, its last flit carries ``mac_eop``, and the
@@ -687,17 +692,19 @@ drive its inputs more weakly than a ``BUFx4``. Hold at the block's ports
 belongs in the top's flat timing, since 8.9 ps at FF leaves little for the
 top's own clock skew.
 
+Release 1.1's RTL predates the close at a disable. A ``CTRL.enable`` fall
+there cuts a packet that is partly on the ``mac_`` pins without ``mac_eop`` or
+``mac_error`` and drops a close that is owed, and ``STATUS`` bit 5 reads 0, so
+with release 1.1 software must let the circuits drain before it clears the
+bit, or the MAC must treat the disable like a core reset.
+
 Known weaknesses
 ----------------
 
 The design has these weaknesses at its boundary.
 
-* Clearing ``CTRL.enable`` cuts a packet that is partly on the ``mac_`` pins
-  without ``mac_eop`` or ``mac_error``, and the MAC cannot see the bit
-  (Sesia-FCP specification, section Disabling the port in mid-packet).
-  Software must let the circuits drain before it clears the bit, or the MAC
-  must treat the disable like a core reset. Release 1.2 mends this.
-* A core reset cuts packets on the ``mac_`` pins in the same way.
+* A core reset cuts a packet on the ``mac_`` pins without ``mac_eop`` or
+  ``mac_error``, and a close that is owed is dropped.
 * The divider has no reset, so the divided clocks are unknown until the first
   sync pulse, and scan shift leaves the divider and its lock in an unknown
   state. A chip reset must follow every use of test mode.

@@ -559,8 +559,8 @@ the chip reset), so that the AXI slave becomes ready for configuration. While
 ``CTRL.enable`` = 0, ``noc_ready`` stays 0, no credit is returned and no buffer
 read is scheduled. Every ring is held empty, so words still in the buffer
 when ``CTRL.enable`` falls are discarded without a count, and open packets are
-closed. The cut-packet flags of the egress clear as well, so a close that is
-owed is not sent. Reads already issued leave normally.
+closed. Reads already issued leave normally, and every packet that has begun on
+the ``mac_`` pins is then ended by a close flit (Disabling in mid-packet).
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1111,8 +1111,7 @@ in ``LOST_FLITS``. In the next slot that serves circuit 5 the close flit
 leaves first, then words 4 and 5 are read and discarded, and the next packet
 of circuit 5 follows with ``mac_sop``. Had words 0 to 3 been the dropped
 ones, no close would be sent and words 4 and 5 would be discarded. A close that is owed when a
-core reset or a ``CTRL.enable`` fall empties the rings is not sent in release 1.1. Release 1.2
-keeps it at a ``CTRL.enable`` fall (below).
+core reset empties the rings is not sent. A ``CTRL.enable`` fall keeps it (below).
 
 Let J be the ``clk_qtr`` edge that samples the jumped count. The tracker
 marks the running slot lost at J + 2, and the scheduler issues nothing from
@@ -1123,11 +1122,11 @@ the testbench checks, is that no flit of the running slot leaves after J + 12
 ``clk_core`` edges. From then on no
 flit leaves until a slot that the lock rule serves.
 
-Disabling in mid-packet (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Disabling in mid-packet
+~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.2 a ``CTRL.enable`` fall no longer drops closes. The flits of
-reads already issued still leave. Then every circuit whose packet has begun
+A ``CTRL.enable`` fall ends every packet that has begun on the pins. The
+flits of reads already issued still leave. Then every circuit whose packet has begun
 on the pins without its last flit, and every circuit that owed a close, sends
 one close flit as above in its own slot, whether the port is enabled again or
 not. No other flit leaves while the port is disabled. If the port is enabled
@@ -1224,7 +1223,7 @@ Registers
      - RO
      - [0] active calendar (0 = A, 1 = B). [1] swap_pending. [2]
        tracker_locked. [3] phase_locked. [4] traffic_ready (``noc_ready`` may
-       be 1). [5] closes_pending, release 1.2 only (0 in release 1.1).
+       be 1). [5] closes_pending (Disabling in mid-packet).
      - 0
    * - 0x000C
      - ``CONFIG``

@@ -546,7 +546,8 @@ The ECO stage starts with one pass on the clock leaves: in shift mode at SS,
 where every register is on ``scan_clk``, a leaf whose registers all arrive
 more than 72 ps before the latest clock pin goes from LVT to RVT, which keeps
 every wire. In run 17 it slowed one leaf of two registers, and the shift-mode
-skew at SS went from 81.1 to 75.9 ps.
+skew at SS went from 81.1 to 75.9 ps. In run 18 it slowed the three
+``clk_half`` leaves of the ingress input registers on the west edge.
 
 Modes
 ~~~~~
@@ -600,7 +601,12 @@ closed. No transfer can therefore complete into a core that is already in
 reset, and a ``clk_half`` register sees in simulation the value that it sees
 in the chip. The steps
 add three or four core cycles to the assertion and to the release, so the
-internal reset keeps its length.
+internal reset keeps its length. Both step flops also clear while the
+synchronized chip reset is low. They load on ``core_even``, which is unknown
+in a four-state simulation until the first sync pulse, and the chip reset may
+be released before that pulse (interface document, Resets). The core domain
+reset is held over that time, so the steps stay at a known 0 until the
+divider has its phase.
 
 The AXI engine keeps a flag through the core reset that marks the write in
 hand as applied. The clk_half side still holds its request after the reset,
@@ -654,22 +660,17 @@ costs its reads and tokens but no link time on the pins, which stay idle.
 Disabling the port in mid-packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clearing ``CTRL.enable`` empties every ring and clears the three egress
-flags. A packet that is partly on the ``mac_`` pins at that moment is cut
-after the reads already issued, with neither ``mac_eop`` nor ``mac_error``,
-and a close that is still owed is dropped with its flag. This is a known
-weakness of the design. The MAC cannot see ``CTRL.enable``, so it cannot tell
-such a cut from a packet that is merely waiting for its circuit's next slot.
-Software must therefore let the circuits drain before it clears
-``CTRL.enable``, or the MAC must treat the disable like a core reset and end
-every packet in flight. Release 1.2 mends this, as the next section
-describes, and the text above stays the rule for release 1.1.
+Clearing ``CTRL.enable`` empties every ring. The reads already issued finish,
+and a packet that is partly on the ``mac_`` pins at that moment would be left
+open, because the MAC cannot see ``CTRL.enable`` and cannot tell such a cut
+from a packet that waits for its circuit's next slot. The egress therefore
+ends every such packet with a close flit, as the next section describes, and
+keeps the closes that were owed before the fall.
 
-Closing packets at a disable (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Closing packets at a disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is a functional ECO on release 1.1's layout. In it, a
-``CTRL.enable`` fall ends every packet that has begun on the ``mac_`` pins,
+A ``CTRL.enable`` fall ends every packet that has begun on the ``mac_`` pins,
 and a close that is owed is kept and sent.
 
 When the core sees ``CTRL.enable`` fall (edge F, the first core edge at which
@@ -708,7 +709,7 @@ circuit's words follow from b+4.
      - dropped at the lost boundary and owed again, sent in the circuit's
        first slot served after the relock
    * - ``core_rst_n`` or the chip reset
-     - cleared and not sent, as in release 1.1
+     - cleared and not sent
    * - the active calendar gives the circuit no served slot
      - stays owed until a calendar that gives it one is active
    * - calendar swap (interface document, Calendar swap)
@@ -716,13 +717,14 @@ circuit's words follow from b+4.
 
 ``STATUS.closes_pending`` (bit 5) is 1 from edge F while the drain runs,
 while any close is owed and while a close flit is between its issue and the
-flit register, and 0 otherwise. The last close flit is on the pins one cycle
-after the bit falls. Software clears ``CTRL.enable`` and waits for
+flit register, and 0 otherwise. It falls at the edge that puts the last close
+flit on the pins, so a read that returns 0 comes after every close has left.
+Software clears ``CTRL.enable`` and waits for
 ``closes_pending`` = 0 before it swaps the calendar, writes ``RING`` or
 ``CONFIG``, or hands the port over. If the bit stays 1, a circuit that owes a
 close has no slot in the active calendar, or the tracker is unlocked. Software
 then swaps in a calendar that gives every such circuit a slot, or applies a
-core reset, which drops the closes as in release 1.1.
+core reset, which drops the closes.
 
 For a locked tracker and a circuit that keeps a slot in the active calendar,
 the close is on the pins at most 7 + 4L x G + 2 core cycles after edge F,
@@ -735,7 +737,7 @@ boundaries of the fall.
 
 The MAC sees every packet that began on its pins end before the circuit's
 next ``mac_sop``, either with its own last flit or with a close flit, so it
-no longer needs to treat a disable like a core reset. Only a core reset still
+need not treat a disable like a core reset. Only a core reset still
 cuts a packet without a mark.
 
 
@@ -1094,121 +1096,17 @@ no cell: an incremental detailed route of the whole block crashed on this
 database.
 
 
-Layout of the first ECO (release 1.2)
--------------------------------------
+First ECO
+---------
 
-Release 1.2 is release 1.1's final database with the RTL change of section
-Closing packets at a disable put in as a patch; release 1.1's RTL, bench,
-flow and database stay as they are. The patch is a chain of make stages
-(``eco/eco.mk``, notes in ``eco/flow/README.rst``) that start from release
-1.1's final database and synthesis netlist as ``make`` rebuilds them, and it
-has its own sign-off configuration (``signoff/sesia_fcp_eco1.toml``) with the
-block's locked limits, a ``[frozen]`` table and the targets below.
-
-Registers that change
-~~~~~~~~~~~~~~~~~~~~~
-
-The patched RTL is synthesised with release 1.1's settings, and each
-register's next state is proved against release 1.1's synthesis (a miter cut
-at ports, register states and macro outputs, reduced by SAT sweeping). 120
-registers differ and 3 are new; no macro input, clock gate or port differs.
-Each must change, for the rule of section Closing packets at a disable:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Registers
-     - Why the next state changes
-   * - ``u_egress/open``, ``broken`` (39 circuits each)
-     - no longer cleared when ``cfg_enable`` is 0; cleared at the drain's end
-   * - ``u_egress/close_owed`` (39)
-     - no longer cleared when ``cfg_enable`` is 0; set from ``open`` at the
-       drain's end; cleared by a close issued whether enabled or not
-   * - ``u_egress/flit_discard``
-     - the discard of a cut packet's reads no longer depends on ``cfg_enable``
-   * - ``u_egress/issue_close[0]``
-     - a close issues whether the port is enabled or not (``fcp_pacing``)
-   * - ``u_regs/global_value[5]``
-     - ``STATUS.closes_pending``
-   * - ``u_egress/drain_count[2:0]`` (new)
-     - the seven-cycle drain after the fall
-
-The new registers are ``SDFHx1`` scan flops on the clock leaf of the nearest
-egress register, stitched after ``u_egress/flit_error`` on its chain (chain
-11, 548 to 551 flops, which becomes inverting); the scan report in the
-hand-off views gives the new order.
-
-Patch, routing and repair
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The fan-in cone of each changed register is copied from the patched
-synthesis into the database, reusing every old net that is proved equal to a
-node of the cone, and the gates that then drive nothing are swept. The new
-cells are placed with every start cell locked, and the flow's repair of slew,
-capacitance and fanout buffers the touched nets only (the drain's end drives
-117 registers). The router then works in a scratch session in which every
-other net is held as fixed shapes, so it can route only the patch's nets and
-the neighbours whose wires cross a new cell's pins, and never moves another
-wire; the new wires are written back into the patched database and compared
-net for net with the scratch session's. The flow's flavour swaps
-(``flow/eco.tcl``) mend setup and hold on extracted parasitics, and the fill
-stage fills the sites that the patch left free.
-
-Open: the router applies neither corner spacing nor the end-of-line rules
-between its new wires and held shapes, so the first trial (run 15) broke them
-at 430 places, and its sign-off failed on routing and DRC. With every held
-shape also a routing obstruction, which the router does check, 119 were left
-on the same patch. Release 1.2 is not signed off until the detailed route of
-the patch respects every rule against the wires it keeps.
-
-Targets
-~~~~~~~
-
-The patch's own targets are sign-off goals in the ECO's configuration, on the
-figures of its ``frozen`` check. Each is bounded from the trial of run 15
-(release 1.1's database as rebuilt in run 13, which equals release 1.1's) with
-about 10% to spare, so that a later change that grows the patch beyond that
-fails sign-off:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 15 15 45
-
-   * - Figure
-     - Run 15
-     - Goal
-     - What it counts
-   * - ``cells_added``
-     - 497
-     - at most 550
-     - 466 cells copied from the new cones, the 3 new registers and 28
-       repair buffers (the drain's end drives 117 registers, over the
-       fanout limit of 32); new fill is not counted
-   * - ``cells_removed``
-     - 367
-     - at most 400
-     - the gates swept because they drive nothing once the new cones are
-       in; displaced fill is not counted
-   * - ``nets_rerouted``
-     - 1,568
-     - at most 1,750
-     - nets whose wiring differs from the start's. The project's own wire
-       comparison finds 1,203 routed nets changed or new (of 1,206 routed:
-       the 929 that the patch touched and 277 neighbours whose wires crossed
-       a new cell's pins) and 367 nets removed with the swept gates; the
-       check's count of 1,568 is 2 below their sum, not traced further
-   * - ``cells_moved``, ``cells_resized``
-     - 0, 0
-     - (kept by ``placement``)
-     - no start cell moves; no flavour swap was needed
-
-The ``[frozen]`` table keeps the ports, pins, pin order, outline, clock tree
-and placement of release 1.1's final database. Its exceptions are the three
-new registers (new sinks of ``clknet_leaf_121_clock_trunk_regs``) and the 367
-swept gates, each by name, written from the patch stage's lists by
-``eco/flow/frozen.py``. The 1,481 fill cells that the new cells displaced need
-no entry, since the check counts no fill cell as a change.
+The rule of section Closing packets at a disable was first written as a
+functional ECO on release 1.1's final database (``eco/``: RTL and bench
+patches against release 1.1, the make stages in ``eco/eco.mk`` with notes in
+``eco/flow/README.rst``, and the configuration ``signoff/sesia_fcp_eco1.toml``).
+Its detailed route broke spacing rules against the wires that it kept, and it
+was not signed off. The current RTL carries the rule, and its layout is a full
+run of the flow, so the ECO's stages are outside the build and CI. They run at
+commit 354ad40.
 
 
 Verification
@@ -1224,11 +1122,9 @@ end of each test. In every test it also checks ``noc_ready`` around each
 credit clear (see ``clear_waiting`` below), and it watches the framing as the
 MAC sees it. Every packet must begin with ``mac_sop`` and end with
 ``mac_eop``, and the model decides which packets must end with
-``mac_error``. In release 1.1, packets left open on the pins by a
-``CTRL.enable`` fall (section Disabling the port in mid-packet) are counted
-and reported, not failed. Release 1.2's bench (``eco/tb.patch``) fails them,
-and fails a close that is not owed, comes twice, leaves outside its
-circuit's slot or later than the bound of section Closing packets at a
+``mac_error``. Across a ``CTRL.enable`` fall the bench fails a packet left
+open on the pins, and a close that is not owed, comes twice, leaves outside
+its circuit's slot or later than the bound of section Closing packets at a
 disable.
 
 The bench has twelve runs, listed in ``design.json``. A run may carry two
@@ -1239,7 +1135,8 @@ a chip reset of its own and with fresh model and bench state. At commit
 The ``credit_order`` test and the ``resync`` run as described below came
 later, and so did the tests ``reset_edges``, ``reset_write``,
 ``reset_pacing``, ``credit_walk`` and ``tag_discard``, which each fail on
-release 1.1's RTL, and ``walk_reads``. The results below are those of run 17.
+release 1.1's RTL, ``walk_reads``, and ``disable_close``, which fails on the
+RTL before the close at a disable. The results below are those of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -1308,12 +1205,13 @@ release 1.1's RTL, and ``walk_reads``. The results below are those of run 17.
        Tokens of circuit 0 read as soon as ``noc_ready`` is back after a core
        reset.
      - pass
-   * - ``timejump``, ``cut_packet``
+   * - ``timejump``, ``cut_packet``, ``disable_close``
      - time-base jumps ahead and back, lost flits and broken packets. A jump
-       in the middle of a packet, in each of its variants.
+       in the middle of a packet, in each of its variants. Closes after a
+       ``CTRL.enable`` fall in mid-packet.
      - pass
 
-Apart from ``credit_order`` and the six tests named above, the second test
+Apart from ``credit_order`` and the seven tests named above, the second test
 of each pair checks one of the rules added as R17 to R21 in Sesia-FCP design
 review.
 
@@ -1371,9 +1269,29 @@ review.
    packet may leave. The variants are a cut after words 0 and 1, a cut of
    the start, a cut that takes the end word, a jump seen one ``clk_qtr``
    cycle earlier (the packet is then closed or leaves whole), and a disable
-   before the close, after which no close is sent. The cases run on circuits
+   and enable before the close, after which the owed close still leaves
+   first. The cases run on circuits
    5 and 36, and the packet that follows a cut must always leave whole. Six
    more jumps follow under random traffic.
+
+``disable_close``
+   With ``slot_shift`` = 2 (16-core-cycle slots), circuit 32 owns slots 40
+   and 43, and a packet of two-flit words begins on the pins at edge t in
+   slot 40. The address handshake of a ``CTRL`` = 0 write is at t+8 and that
+   of ``CTRL`` = 1 at t+22, and slot 43's boundary b is at t+32. Exactly one
+   close flit must leave at b+2 and nothing else in that slot, and
+   ``STATUS.closes_pending`` must read 1 between the fall and the close and 0
+   after it. The test then leaves the port disabled with a circuit that has
+   one slot an epoch, whose close must still leave at b+2 of its slot. A
+   close owed at a lost boundary must survive a fall and a rise and leave at
+   b+2, with the circuit's next packet from b+4. A fall while the rest of a
+   packet cut at a lost boundary is being read must let no word of that rest
+   leave. A swap during the disable to a calendar that gives the circuit no
+   slot must keep its close owed, with ``closes_pending`` at 1 through that
+   epoch, and the swap back must send exactly one close at b+2 of its slot. A
+   close in flight at a time-base jump is owed again and sent after the
+   relock without a count in ``LOST_FLITS``, and a core reset clears an owed
+   close unsent.
 
 ``clear_waiting``
    The sender holds a middle word of a packet on the bus while
@@ -1533,6 +1451,23 @@ must therefore send ``spine_sync`` during or after its first reset, as on
 silicon. The macros are simulated there by a four-state model in the same
 file as the kit cell models, because the kit's own model does not compile in
 Icarus.
+
+Icarus takes an unknown ``if`` condition as false, so an RTL simulation can
+hide an unknown reset. A second check (``make four-state-gates``) therefore
+synthesizes the RTL to generic gates with every enable and synchronous reset
+as logic, and simulates the netlist beside the RTL with the same stimulus. The
+chip reset is held for 48 core cycles from an all-X start without a pulse and
+released 50 cycles before the first sync pulse. Then CONFIG, one ring, its
+pacing and all 256 ``CALENDAR`` entries are written, the time base starts,
+``CTRL`` enables the port with a swap, and 24 words are sent and leave as
+flits. From 16 cycles after the pulse, no handshake or framing output of the
+netlist may be unknown, and no output may differ from the RTL's (payload only
+where its valid is 1). Both calendar macros start cleared, because a word that
+was never written fails its fixed pattern in the chip and reads as an idle
+slot, while the four-state macro model would read X. The check passes with
+the pulse 1, 7, 50 and 301 cycles after the release. With the chip reset taken
+out of the core reset steps it fails, with an unknown output in 6,068 of the
+6,102 cycles judged (``make four-state-gates-negative``).
 
 Placed timing at SS is listed with its result in Sesia-FCP design review.
 The clock skew script and the scan shift simulation are described in

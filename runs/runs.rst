@@ -208,3 +208,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 59.0% final
      - 57,335 placed, 4,380 hold buffers
      - r17_clock_trees.rst
+   * - 18
+     - 3e3b36f's RTL (the core reset steps cleared by the chip reset, the close at a disable) with run 17's flow, signed off at 1b8a09a, 12 threads
+     - whole sign-off and own checks, SIGNOFF PASS (29 passed); own checks 15 of 15
+     - +5.0 (sign-off, SS)
+     - 0
+     - +8.0 ps at FF (func and shift)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 58.8% final
+     - 57,181 placed, 4,288 hold buffers
+     - r18_disable_close.rst

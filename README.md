@@ -9,31 +9,36 @@ slot tracker follows the chip time base. The block is one flat level, `sesia_fcp
 800 MHz with 39 circuits, eight SRAM macros and three related clocks (`clk_core`, `clk_half`,
 `clk_qtr`) in two modes (`func`, `shift`).
 
-<img src="runs/images/r17_final.png" width="200" alt="routed sesia_fcp">
+<img src="runs/images/r18_final.png" width="200" alt="routed sesia_fcp">
 
-The picture is the final database of run 17, the layout of the current RTL: the four data banks
+The picture is the final database of run 18, the layout of the current RTL: the four data banks
 stand in a row of mirrored pairs on the south edge, and the check-bit, tag and calendar macros
 in facing pairs on the north edge, with the logic between them.
 
 ## Status
 
-**The current RTL is signed off.** Run 17 (`runs/r17_clock_trees.rst`) gave **SIGNOFF PASS**
-(29 passed) with `make signoff NUM_CORES=14 ROUTE_CORES=14` at commit e7e18b9, and the
-project's own checks passed 13 of 13 in the same command. The figures below come from that
-run. A sign-off with the release bars (`--release`) was started on the same database and
-stopped unfinished (the checks that had ended, slack and bench among them, passed); it is not
-claimed.
+**The current RTL is signed off.** Run 18 (`runs/r18_disable_close.rst`) gave **SIGNOFF PASS**
+(29 passed) with `make signoff NUM_CORES=12 ROUTE_CORES=12` at commit 1b8a09a, and the
+project's own checks passed 15 of 15 in the same command. The figures below come from that
+run. The release bars (`--release`) have not been run on it.
 
-The current RTL mends five faults of release 1.1's RTL at their causes: a write applied before
-a core reset ran again after it (one `CTRL.swap` gave two swaps), circuit 0's first refill
-after a core reset used circuit 1's settings, the credit choice after a walk used flags a cycle
-old, an uncorrectable tag ended a discard, and the core reset reached `clk_half` registers on
-any core edge. Each has a bench test that fails on release 1.1's RTL. Its first layout, run 16,
-missed shift-mode hold at the `noc_data` inputs, clock-pin slew on one wide `clk_half` leaf and
-the project's clock skew limit; run 17 mends them in the flow: the repair and ECO stages read
-the SDC after the wires, the clock stage cuts crowded branch nets and the divided clocks' wide
-leaves and puts `clk_half`'s first buffer beside its mux, and an ECO pass slows the one clock
-leaf that came in more than 72 ps early.
+The current RTL differs from release 1.1's at seven points, each mended at its cause and each
+with a test that fails before the mend:
+
+* a write in flight at a core reset is applied exactly once (`+test=reset_write`);
+* circuit 0's first refill after a core reset uses its own rate and burst (`reset_pacing`);
+* the credit choice after a walk uses the current counts (`credit_walk`);
+* a word with an uncorrectable tag never ends a discard, and a sent one ends its packet at the
+  MAC (`tag_discard`);
+* the core reset closes the `clk_half` ports first and clears the core logic one core cycle
+  later, at even edges (`reset_edges`);
+* the two core reset step flops also clear while the synchronized chip reset is low, so a chip
+  reset released before the first sync pulse leaves no unknown reset in four-state simulation
+  (`make four-state-gates`, on a generic gate netlist beside the RTL);
+* a `CTRL.enable` fall ends every packet begun on the `mac_` pins with one close flit in its
+  circuit's own slot, whether the port is enabled again or not, and `STATUS.closes_pending`
+  (bit 5) reads 1 until the last close has left (specification, Closing packets at a disable;
+  `+test=disable_close`).
 
 **Release 1.1** (commit 4c03fbb, tag `v1.1`, run 14, `runs/r14_release_1_1.rst`) is the last
 release that passed `signoff run signoff/sesia_fcp.toml --release`; it has release 1.1's RTL.
@@ -45,28 +50,29 @@ release that passed `signoff run signoff/sesia_fcp.toml --release`; it has relea
 | first ECO (planned as release 1.2), run 15 | its stages and patches stay in `eco/` and run at commit 354ad40 | not signed off (routing, drc, equiv); deferred |
 | mended RTL, run 16 | 7be32d8 | SIGNOFF FAIL (slack, clocks) |
 | mended RTL, run 17 | e7e18b9 | SIGNOFF PASS (`--release` not completed) |
+| current RTL, run 18 | 1b8a09a | SIGNOFF PASS (`--release` not run) |
 
-| target (the specification's) | run 17, current RTL | release 1.1, run 14 | from |
+| target (the specification's) | run 18, current RTL | release 1.1, run 14 | from |
 |---|---|---|---|
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +10.3 ps at SS, +324.4 at TT, +359.2 at FF; shift +4.50 ns | +5.9 ps, +303.2, +333.4; shift +4.38 ns | sign-off |
-| hold 10 ps uncertainty, also at FF | func +8.2 ps at SS, +3.9 at TT, +3.1 at FF; shift +6.3, +4.3, +3.3 | func +14.0, +12.9, +8.9; shift +15.6, +12.1, +9.2 | sign-off |
-| about 50,000 placed cells | 57,335 placed (53,222 synthesized, 8,700 registers), 4,380 hold buffers | 58,712 placed (54,895, 8,773), 4,022 | sign-off, flow log |
-| SLVT at most 32% of cells | 1.97% (RVT 6.14%) | 1.26% (RVT 5.79%) | `make check-vt-share` |
-| twice as tall as wide, 54% starting utilization | core 115.56 x 231.12 um, die 117.72 x 235.44 um; 59.0% final | the same; 59.4% | sign-off, `scripts/check_floorplan.tcl` |
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +5.0 ps at SS, +299.5 at TT, +332.6 at FF; shift +4.54 ns | +5.9 ps, +303.2, +333.4; shift +4.38 ns | sign-off |
+| hold 10 ps uncertainty, also at FF | func +12.8 ps at SS, +11.9 at TT, +8.0 at FF; shift +12.6, +10.7, +8.0 | func +14.0, +12.9, +8.9; shift +15.6, +12.1, +9.2 | sign-off |
+| about 50,000 placed cells | 57,181 placed (53,608 synthesized, 8,703 registers), 4,288 hold buffers | 58,712 placed (54,895, 8,773), 4,022 | sign-off, flow log |
+| SLVT at most 32% of cells | 0.97% (RVT 6.33%) | 1.26% (RVT 5.79%) | `make check-vt-share` |
+| twice as tall as wide, 54% starting utilization | core 115.56 x 231.12 um, die 117.72 x 235.44 um; 58.8% final | the same; 59.4% | sign-off, `scripts/check_floorplan.tcl` |
 | signals on M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
-| insertion under 350 ps (clk_core), 420 ps (divided) | clk_core 315.8 ps, clk_half 310.6, clk_qtr 303.6 at SS | clk_core 329.7 ps, clk_half 333.9, clk_qtr 300.1 at SS | `make check-clock-skew` |
-| skew under 80 ps in a domain and across each crossing pair | clk_core 69.0 ps, clk_half 43.6, clk_qtr 14.6 at SS; crossings -35.6 to 28.5; shift 75.9 at SS, 47.6 at FF | clk_core 60.9 ps, clk_half 27.2, clk_qtr 17.1; crossings -51.3 to 25.9; shift 62.2 at SS, 37.9 at FF | `make check-clock-skew` |
-| clock-pin slew at most 60 ps at TT | 43.0 ps | 49.7 ps | sign-off clocks |
-| signal slew at most 0.32 ns | 0.304 ns at SS, 0.297 at TT, 0.300 at FF | 0.319, 0.285, 0.290 | sign-off electrical |
-| static IR drop under 3% per rail | VDD 0.99%, VSS 0.86% | VDD 1.44%, VSS 1.27% | sign-off |
+| insertion under 350 ps (clk_core), 420 ps (divided) | clk_core 316.0 ps, clk_half 307.9, clk_qtr 303.7 at SS | clk_core 329.7 ps, clk_half 333.9, clk_qtr 300.1 at SS | `make check-clock-skew` |
+| skew under 80 ps in a domain and across each crossing pair | clk_core 47.3 ps, clk_half 56.0, clk_qtr 15.9 at SS; crossings -43.0 to 46.4; shift 76.5 at SS, 59.6 at FF | clk_core 60.9 ps, clk_half 27.2, clk_qtr 17.1; crossings -51.3 to 25.9; shift 62.2 at SS, 37.9 at FF | `make check-clock-skew` |
+| clock-pin slew at most 60 ps at TT | 36.8 ps | 49.7 ps | sign-off clocks |
+| signal slew at most 0.32 ns | 0.293 ns at SS, 0.282 at TT, 0.286 at FF | 0.319, 0.285, 0.290 | sign-off electrical |
+| static IR drop under 3% per rail | VDD 1.09%, VSS 0.96% | VDD 1.44%, VSS 1.27% | sign-off |
 | DRC and LVS | router 0 markers, DRC clean, LVS traced clean | the same | sign-off |
 | ingress and egress 204.8 Gb/s | 204.8 and 204.8 | 204.8 and 204.8 | bench, `+test=workload` |
 | slot boundary to first flit at most 12 core cycles | 2 | 2 | bench |
 | coverage 90% of lines and branches | 99.7% and 98.8% | 99.7% and 99.3% | sign-off coverage |
-| mutants 85% and 70% | 100% and 90% (survivors 103 and 107 in control) | 100% and 90% (the same survivors) | sign-off mutants |
+| mutants 85% and 70% | 100% and 90% (survivors 104 and 108 in control) | 100% and 90% (the same two mutants, numbered 103 and 107) | sign-off mutants |
 | scan shift through every chain | 16 chains of 543 or 544, pass on the stitched and final netlists | 16 chains of 548 or 549 | `make check-scan-shift` |
-| no control output unknown after reset (four-state) | none | none | `make four-state` |
-| power from the sustained workload | 49.9 mW | 49.9 mW | sign-off power |
+| no control output unknown after reset (four-state) | none, in RTL and on a gate netlist with the chip reset released before the first sync pulse | none in RTL (no gate check then) | `make four-state`, `make four-state-gates` |
+| power from the sustained workload | 49.8 mW | 49.9 mW | sign-off power |
 
 ## What is closed and what is open
 
@@ -82,18 +88,19 @@ tree, hold repaired one corner at a time in func and in shift mode with more mar
 crossings and once more on the global routes, an ECO by flavour swaps that keeps every wire
 (with a first pass that slows clock leaves more than 72 ps early), fill and GDS. The hand-off
 views that chip integration reads are committed in `handoff/` (LEF, Liberty and plain SDC for
-each mode and corner, pin order, scan chains), written from run 17's database, and sign-off's
-rebuilt check compares them with each build (15 of 15 in run 17). Release 1.1's views are in
-its tag.
+each mode and corner, pin order, scan chains), written from run 18's database, and sign-off's
+rebuilt check compares them with each build (15 of 15 in run 18). Release 1.1's views are in
+its tag. The four-state checks run on the RTL and on a generic gate netlist beside it.
 
-Open: the release bars (`--release`) have not been completed on run 17. Hold at FF is the thinnest
-margin (+3.1 ps in func mode, +3.3 ps in shift mode), and the shift-mode skew at SS is 75.9 ps
-against the limit of 80, set by the lockup latch that the stitch stage hangs on a `clk_qtr`
-leaf. Mutants 103 and 107 survive and are argued equivalent at the pins, not proved. Known
-weakness: clearing `CTRL.enable` in mid-packet cuts a packet silently (specification,
-Disabling the port in mid-packet); the first ECO that mends it on release 1.1's database is
-deferred, and its stages run only at commit 354ad40. The models' output hold uses the latest
-clock-to-output (integration notes).
+Open: the release bars (`--release`) have not been run on run 18; release 1.1 is the last
+release that passed them. Setup at SS is the thinnest margin (+5.0 ps), and the shift-mode skew
+at SS is 76.5 ps against the limit of 80, set by the lockup latch that the stitch stage hangs on
+a `clk_qtr` leaf (latest pin, 323.1 ps) against the ingress input registers (246.6 ps). Mutants
+104 and 108 survive and are argued equivalent at the pins, not proved. A core reset still cuts
+a packet on the `mac_` pins without a mark and drops an owed close (integration notes). The
+first ECO, which put the close at a disable into release 1.1's database as a patch, was not
+signed off; its stages and patches stay in `eco/`, outside the build and CI, and run at commit
+354ad40. The models' output hold uses the latest clock-to-output (integration notes).
 
 ## Tools
 
@@ -106,10 +113,11 @@ platform as installed there, Verilator 5, Icarus Verilog, and for the models the
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the four-state check, synthesis and placement, the floorplan and SLVT checks (each with its failing case), and `signoff run --early` on the placed database |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the four-state checks on the RTL and on a gate netlist, synthesis and placement, the floorplan and SLVT checks (each with its failing case), and `signoff run --early` on the placed database |
 | `make bench`, `make verify` | `signoff run --only lock,design,bench` and the same with coverage and mutants |
 | `make place`, `make cts`, `make route`, `make gds` | the flow to each stage; each stage restarts when its inputs' content changes |
 | `make check-clock-skew`, `make check-scan-shift`, `make check-vt-share` | the project's own checks on the final database and netlist, each with a `-negative` target that must fail |
+| `make four-state`, `make four-state-gates` | the four-state reset checks in Icarus, on the RTL and on a generic gate netlist beside the RTL, each with a `-negative` target that must fail |
 | `make views`, `make views-check` | the routed database, LEF, Liberty and plain SDC at SS, TT and FF in both modes, netlists, SPEF, GDS and the pin order in `build/flow/views` with a manifest; read back by OpenROAD and OpenSTA against sign-off's figures and the project's SDCs |
 | `make handoff` | copies the views that integration reads into `handoff/`, after a change that moves them |
 | `make signoff` | the flow to GDS, the views, the whole sign-off and every own check (`make own-checks`); `SIGNOFF_ARGS=--release` gives the release bars |
