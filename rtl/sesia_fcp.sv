@@ -139,12 +139,24 @@ module sesia_fcp #(
   logic core_ports_rst_n;
   logic core_logic_rst_n;
 
-  // Both steps also clear while the synchronized chip reset is low. The divider, and with it
-  // core_even, is known only from the first sync pulse, and the chip reset may be released
-  // before that pulse; the core domain reset is held low over that time, so the steps keep a
-  // known low value from the chip reset until core_even is known.
+  // The chip reset also clears both steps, but only once its synchronized form has been low for
+  // three edges. The divider, and with it core_even, is known only from the first sync pulse,
+  // and the chip reset may be released before that pulse; the core domain reset is held low
+  // over that time, so the steps keep a known low value from the chip reset until core_even is
+  // known. core_rst_n is low in every chip reset and its synchronizer is no slower, so by the
+  // third edge after chip_rst_n_sync falls both steps have fallen in their own order, and the
+  // clear never moves a step to another edge or parity.
+  logic [2:0] chip_reset_age;
+  logic       core_step_clear;
+
   always_ff @(posedge clk_root) begin
-    if (!chip_rst_n_sync) begin
+    chip_reset_age <= {chip_reset_age[1:0], !chip_rst_n_sync};
+  end
+
+  assign core_step_clear = !chip_rst_n_sync && (&chip_reset_age);
+
+  always_ff @(posedge clk_root) begin
+    if (core_step_clear) begin
       core_ports_step <= 1'b0;
     end else if (core_even) begin
       core_ports_step <= core_rst_n_sync;
@@ -152,7 +164,7 @@ module sesia_fcp #(
   end
 
   always_ff @(posedge clk_root) begin
-    if (!chip_rst_n_sync) begin
+    if (core_step_clear) begin
       core_logic_step <= 1'b0;
     end else if (!core_even) begin
       core_logic_step <= core_ports_step;
