@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=reset_core,clear_waiting",
       "+test=reset_half,reset_assert",
-      "+test=reset_qtr,reset_edges",
+      "+test=reset_qtr,reset_edges,chip_reset_edges",
       "+test=reset_min,sync_first",
       "+test=resync",
       "+test=ecc,tag_discard",

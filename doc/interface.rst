@@ -497,8 +497,8 @@ means the k-th rising edge of the named clock after the pin falls.
   and the rest of the slot running at the release sends nothing.
   A packet of which some flits have already left is cut at the ``mac_`` pins
   with neither ``mac_eop`` nor ``mac_error``, and the next flit of that circuit
-  carries ``mac_sop``. The MAC must treat a core reset as the end of every
-  packet in flight.
+  carries ``mac_sop``. The cut can fall between the two flits of one word.
+  The MAC must treat a core reset as the end of every packet in flight.
 * ``half_rst_n`` low: ``noc_credit_valid`` and ``noc_credit_clear`` are 0 from
   ``clk_half`` edge 3 after assertion. An AXI transaction in flight is lost,
   and a write among them may already have been applied. The master starts it

@@ -601,12 +601,17 @@ closed. No transfer can therefore complete into a core that is already in
 reset, and a ``clk_half`` register sees in simulation the value that it sees
 in the chip. The steps
 add three or four core cycles to the assertion and to the release, so the
-internal reset keeps its length. Both step flops also clear while the
-synchronized chip reset is low. They load on ``core_even``, which is unknown
-in a four-state simulation until the first sync pulse, and the chip reset may
-be released before that pulse (interface document, Resets). The core domain
-reset is held over that time, so the steps stay at a known 0 until the
-divider has its phase.
+internal reset keeps its length. The chip reset also clears both step
+flops, once its synchronized form has been low for three core edges. They
+load on ``core_even``, which is unknown in a four-state simulation until the
+first sync pulse, and the chip reset may be released before that pulse
+(interface document, Resets). The core domain reset is held over that time,
+so the steps stay at a known 0 until the divider has its phase. The clear
+waits because ``core_rst_n`` is low in every chip reset and its synchronizer
+is no slower than the chip reset's, so both steps have already fallen in
+their own order, at their own parity, by the third edge. A clear at the first
+edge would make both fall together on whatever edge came next, often a
+``clk_half`` edge, which is the race that the steps remove.
 
 The AXI engine keeps a flag through the core reset that marks the write in
 hand as applied. The clk_half side still holds its request after the reset,
@@ -1135,8 +1140,10 @@ a chip reset of its own and with fresh model and bench state. At commit
 The ``credit_order`` test and the ``resync`` run as described below came
 later, and so did the tests ``reset_edges``, ``reset_write``,
 ``reset_pacing``, ``credit_walk`` and ``tag_discard``, which each fail on
-release 1.1's RTL, ``walk_reads``, and ``disable_close``, which fails on the
-RTL before the close at a disable. The results below are those of run 18.
+release 1.1's RTL, ``walk_reads``, ``disable_close``, which fails on the
+RTL before the close at a disable, and ``chip_reset_edges``, which fails on
+the RTL whose chip reset cleared the steps at once. The results below are
+those of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -1159,11 +1166,14 @@ RTL before the close at a disable. The results below are those of run 18.
      - half reset alone in mid-packet and mid-AXI, first access after
        release. Resets asserted at many offsets into a ``RING[5]`` write.
      - pass
-   * - ``reset_qtr``, ``reset_edges``
+   * - ``reset_qtr``, ``reset_edges``, ``chip_reset_edges``
      - qtr reset alone under traffic, relock, lost boundary. Core resets
        with an AXI read and a word on the bus at both ``clk_half`` parities
        of edge 2: the edge at which the ports close, a transfer completed at
        it and none later, the responses after the reset and the clear edge.
+       Chip resets in mid-packet at both parities, with the three pins
+       together and with ``core_rst_n`` a cycle ahead: the same edges for
+       ``noc_ready``, the last flit and ``mac_valid``.
      - pass
    * - ``reset_min``, ``sync_first``
      - every reset at its minimum length, alone and together, at each core
@@ -1292,6 +1302,25 @@ review.
    close in flight at a time-base jump is owed again and sent after the
    relock without a count in ``LOST_FLITS``, and a core reset clears an owed
    close unsent.
+
+``chip_reset_edges``
+   Circuit 3 sends a 24-word packet at line rate while forced words to a
+   circuit without a ring keep ``noc_valid`` at 1 and an ``ID`` read is
+   offered. About 12 cycles into the packet the three reset pins fall
+   together, or ``core_rst_n`` falls one cycle ahead of the other two, each
+   at both ``clk_half`` parities of edge 2 (edges count from the core pin).
+   ``noc_ready`` must be 1 up to the edge before the ports close (edge 4 when
+   edge 2 is a ``clk_half`` edge, 5 otherwise) and 0 from it, with the last
+   word taken at that edge. Flits must leave up to that edge and
+   ``mac_valid`` must be 0 from the next, every ready and credit output must
+   be 0 from the closing edge to edge 15, and the cut packet's last flit has
+   neither ``mac_eop`` nor ``mac_error``. After the bring-up circuit 3's
+   next flit carries ``mac_sop`` and traffic passes with the model in
+   agreement. With the steps cleared at once by the chip reset, three of the
+   four cases fail (the ports close and the flits stop one or two edges
+   early). The case with ``core_rst_n`` ahead and edge 2 a ``clk_half`` edge
+   cannot catch that fault, since the old clear fell on the steps' own
+   edges there.
 
 ``clear_waiting``
    The sender holds a middle word of a packet on the bus while

@@ -1161,11 +1161,23 @@ module sesia_fcp_tb;
     assert_resets_after(core, half, qtr, period_ns / 2.0);
   endtask
 
-  // The delay must end before the next core edge
-  task automatic assert_resets_after(bit core, bit half, bit qtr, real delay);
+  // The delay must end before the next core edge. With core_lead, core_rst_n falls that many core
+  // cycles ahead of the other pins, and the core edges below count from its fall.
+  task automatic assert_resets_after(bit core, bit half, bit qtr, real delay, int core_lead = 0);
     longint core_block_edge;
     longint half_block_edge;
     #(delay);
+
+    // Last clk_half edge at which a ready may still complete a transfer: clk_half edge 3 for the
+    // half reset. The core reset closes the ports at the first clk_half edge after clk_core edge 3,
+    // which is edge 4 when edge 2 is a clk_half edge and edge 5 otherwise, and the core logic
+    // clears its registers one core edge later.
+    core_block_edge = core_edge + ((bench_phase % 2 == 0) ? 4 : 5);
+    if (core && core_lead > 0) begin
+      $display("BENCH INFO edge %0d: core_rst_n asserted %0d core cycles ahead of the others", core_edge, core_lead);
+      core_rst_n = 0;
+      #(core_lead * period_ns);
+    end
     $display("BENCH INFO edge %0d: reset asserted (core %0d, half %0d, qtr %0d)", core_edge, core, half, qtr);
     if (core)
       core_rst_n = 0;
@@ -1173,13 +1185,7 @@ module sesia_fcp_tb;
       half_rst_n = 0;
     if (qtr)
       qtr_rst_n = 0;
-
-    // Last clk_half edge at which a ready may still complete a transfer: clk_half edge 3 for the
-    // half reset. The core reset closes the ports at the first clk_half edge after clk_core edge 3,
-    // which is edge 4 when edge 2 is a clk_half edge and edge 5 otherwise, and the core logic
-    // clears its registers one core edge later.
     half_block_edge = core_edge + ((bench_phase % 2 == 0) ? 6 : 5);
-    core_block_edge = core_edge + ((bench_phase % 2 == 0) ? 4 : 5);
     if (core && half && qtr) begin
       pending_chip_edge = core_block_edge + 1;
       phase_locked = 0;
@@ -1885,6 +1891,184 @@ module sesia_fcp_tb;
       send_queue[sink].delete();
     end
     drain(3000);
+    finish_run();
+  endtask
+
+  // Port outputs after each of the last 32 core edges
+  typedef struct packed {
+    logic       noc_ready;
+    logic       credit_valid;
+    logic       credit_clear;
+    logic       awready;
+    logic       wready;
+    logic       arready;
+    logic       mac_valid;
+    logic [6:0] mac_circuit;
+    logic       mac_eop;
+    logic       mac_error;
+  } port_edge_t;
+
+  port_edge_t port_history [32];
+
+  always @(negedge clk_core)
+    port_history[int'(core_edge % 32)] = '{noc_ready, noc_credit_valid, noc_credit_clear, axi_awready, axi_wready,
+                                           axi_arready, mac_valid, mac_circuit, mac_eop, mac_error};
+
+  function automatic port_edge_t port_after(longint clock_edge);
+    return port_history[int'(clock_edge % 32)];
+  endfunction
+
+  // One chip reset while a packet of the egress circuit leaves at line rate, with forced words to
+  // the sink on the bus and an ID read offered two core edges before the ports close. Edges count
+  // from the core pin, edge 1 being the first that samples it low. The ports close at edge 4 when
+  // edge 2 is a clk_half edge and at edge 5 otherwise, and the core logic clears one edge later,
+  // whether the other pins fall with core_rst_n or a cycle after it.
+  task automatic chip_reset_case(int egress, int sink, bit core_first, bit edge2_half);
+    string name;
+    longint fall;
+    int close;
+    int flits_before;
+    int cut_index;
+    longint flits_at_cut;
+    int ready_low;
+    int last_flit;
+    int mac_low;
+    logic [31:0] identity;
+    int response;
+    bit read_done;
+
+    if (core_first)
+      name = "chip reset with core_rst_n a cycle ahead";
+    else
+      name = "chip reset with the pins together";
+    if (edge2_half)
+      name = {name, ", edge 2 a clk_half edge"};
+    else
+      name = {name, ", edge 2 not a clk_half edge"};
+    while (!ready_expected)
+      @(half_tick);
+    if (slot_now() > 100)
+      wait_slot_edge(epoch_now() + 1, 0, 0);
+
+    // packet leaving, forced words behind it
+    flits_before = watched_edges.size();
+    queue_packet(egress, 24, 63);
+    while (watched_edges.size() == flits_before)
+      @(core_tick);
+    for (int i = 0; i < 64; i++)
+      queue_word(sink, 1, 1, 63, 1);
+    wait_core(12);
+    while (clk_half_bench != edge2_half)
+      @(core_tick);
+
+    // pins fall
+    fall = core_edge;
+    close = edge2_half ? 4 : 5;
+    read_done = 0;
+    fork
+      begin
+        if (!edge2_half)
+          @(half_tick);
+        axi_read(ADDR_ID, identity, response);
+        read_done = 1;
+      end
+    join_none
+    assert_resets_after(1, 1, 1, period_ns / 2.0, core_first ? 1 : 0);
+    while (core_edge < fall + 16)
+      @(core_tick);
+
+    // edges at the pins
+    for (int k = -6; k <= 0; k++)
+      if (port_after(fall + k).mac_valid !== 1'b1 || port_after(fall + k).mac_circuit != 7'(egress)) begin
+        fail($sformatf("%s: no flit of circuit %0d at edge %0d, so the packet was not leaving at line rate",
+                       name, egress, k));
+        break;
+      end
+    ready_low = 16;
+    mac_low = 16;
+    for (int k = 15; k >= 1; k--) begin
+      if (port_after(fall + k).noc_ready !== 1'b1)
+        ready_low = k;
+      if (port_after(fall + k).mac_valid !== 1'b1)
+        mac_low = k;
+    end
+    last_flit = 0;
+    for (int k = 1; k < 16; k++)
+      if (port_after(fall + k).mac_valid === 1'b1)
+        last_flit = k;
+    $display("BENCH INFO %s: noc_ready 0 from edge %0d, last word taken at edge %0d, flits up to edge %0d, mac_valid 0 from edge %0d",
+             name, ready_low, last_word_edge - fall, mac_low - 1, mac_low);
+    if (ready_low != close)
+      fail($sformatf("%s: noc_ready is 0 from edge %0d, expected 1 up to edge %0d and 0 from edge %0d",
+                     name, ready_low, close - 1, close));
+    if (last_word_edge != fall + close)
+      fail($sformatf("%s: last word taken at edge %0d, expected one at edge %0d and none later",
+                     name, last_word_edge - fall, close));
+    if (mac_low != close + 1)
+      fail($sformatf("%s: flits leave up to edge %0d and mac_valid is 0 from edge %0d, expected flits up to edge %0d and mac_valid 0 from edge %0d",
+                     name, mac_low - 1, mac_low, close, close + 1));
+    if (last_flit > mac_low)
+      fail($sformatf("%s: a flit at edge %0d, after mac_valid fell at edge %0d", name, last_flit, mac_low));
+    if (port_after(fall + close).mac_eop !== 1'b0 || port_after(fall + close).mac_error !== 1'b0)
+      fail($sformatf("%s: the cut packet's last flit carries mac_eop or mac_error", name));
+    if (port_after(fall + close - 2).arready !== 1'b1)
+      fail($sformatf("%s: no axi_arready for the read seen at edge %0d, expected one there and its transfer at edge %0d",
+                     name, close - 2, close));
+    if (port_after(fall + close - 2).credit_valid !== 1'b1)
+      fail($sformatf("%s: no credit return at edge %0d, the last clk_half edge before the ports close", name, close - 2));
+    for (int k = close; k < 16; k++) begin
+      port_edge_t port = port_after(fall + k);
+      if ({port.noc_ready, port.credit_valid, port.credit_clear, port.awready, port.wready, port.arready} !== '0) begin
+        fail($sformatf("%s: a ready or credit output is 1 at edge %0d, after the ports closed at edge %0d (%b)",
+                       name, k, close, {port.noc_ready, port.credit_valid, port.credit_clear, port.awready, port.wready,
+                                        port.arready}));
+        break;
+      end
+    end
+    send_queue[sink].delete();
+    bus_valid = 0;
+    drive_bus();
+    flits_at_cut = mac_flits_total;
+    cut_index = watched_edges.size();
+
+    // bring-up
+    while (core_edge < fall + (core_first ? 1 : 0) + CHIP_RESET_CYCLES)
+      @(core_tick);
+    release_resets();
+    wait (read_done);
+    recover_chip(0);
+    if (mac_flits_total != flits_at_cut)
+      fail($sformatf("%s: %0d flits left between the cut and the enable", name, mac_flits_total - flits_at_cut));
+
+    // traffic again
+    queue_packet(egress, 12, 40);
+    queue_packet(egress, 5, 20);
+    wait_delivered(3000);
+    if (watched_kinds.size() <= cut_index || watched_kinds[cut_index] != "sop")
+      fail($sformatf("%s: the first flit of circuit %0d after the reset does not carry mac_sop", name, egress));
+    for (int i = cut_index; i < watched_kinds.size(); i++)
+      if (watched_kinds[i] == "close")
+        fail($sformatf("%s: a close flit of circuit %0d at edge %0d, after a cut that no close may end",
+                       name, egress, watched_edges[i]));
+  endtask
+
+  task automatic run_chip_reset_edges();
+    int egress;
+    int sink;
+    egress = 3;
+    sink = 20;
+    select_circuits(egress, 1, 1);
+    bring_up(4, 32, 64, 255, 255, 128, 0);
+    write_calendar_range(0, 127, 0);
+    calendar_both_written = 1;
+    watch_circuit(egress);
+
+    // the test sends the egress circuit's packets itself
+    traffic_circuit[egress] = 0;
+    for (int core_first = 0; core_first < 2; core_first++)
+      for (int edge2_half = 0; edge2_half < 2; edge2_half++)
+        chip_reset_case(egress, sink, core_first == 1, edge2_half == 1);
+    drain(4000);
     finish_run();
   endtask
 
@@ -4184,6 +4368,11 @@ module sesia_fcp_tb;
         watchdog_cycles = 10000;
         watchdog_deadline = core_edge + watchdog_cycles;
         run_reset_edges();
+      end
+      "chip_reset_edges": begin
+        watchdog_cycles = 40000;
+        watchdog_deadline = core_edge + watchdog_cycles;
+        run_chip_reset_edges();
       end
       "reset_assert": begin
         watchdog_cycles = 60000;

@@ -32,9 +32,11 @@ with a test that fails before the mend:
   MAC (`tag_discard`);
 * the core reset closes the `clk_half` ports first and clears the core logic one core cycle
   later, at even edges (`reset_edges`);
-* the two core reset step flops also clear while the synchronized chip reset is low, so a chip
-  reset released before the first sync pulse leaves no unknown reset in four-state simulation
-  (`make four-state-gates`, on a generic gate netlist beside the RTL);
+* the chip reset also clears the two core reset step flops, once its synchronized form has
+  been low for three core edges, so a chip reset released before the first sync pulse leaves
+  no unknown reset in four-state simulation (`make four-state-gates`, on a generic gate netlist
+  beside the RTL), and at a chip reset's assertion the steps still fall in their own order and
+  parity (`chip_reset_edges`);
 * a `CTRL.enable` fall ends every packet begun on the `mac_` pins with one close flit in its
   circuit's own slot, whether the port is enabled again or not, and `STATUS.closes_pending`
   (bit 5) reads 1 until the last close has left (specification, Closing packets at a disable;
