@@ -321,9 +321,25 @@ proc split_leaf {net span_name max_loads} {
 }
 # Both halves are judged again, so that no leaf is left wider than the span:
 # in run 11 the near half of a cut leaf still gave 64.0 ps at TT on three pins.
+# A level net of a tree that drives registers itself is judged as a leaf too.
+# With few sinks the tree builder can hang registers straight from a level net,
+# and its name then depends on the tree's shape: in run 19 clknet_2_0_0_clk_qtr
+# drove 11 registers over 111.6 um, was taken by neither rule, and gave 69.0 ps
+# of clock-pin slew at TT on the qtr reset synchronizer.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(DFF|SDF|DLL|DHL|ICG)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set queue {}
 foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_[0-9]+_(clock_trunk_regs|clk_half|clk_qtr)$} [$net getName]]} { lappend queue $net }
+  set name [$net getName]
+  if {[regexp {^clknet_leaf_[0-9]+_(clock_trunk_regs|clk_half|clk_qtr)$} $name]} {
+    lappend queue $net
+  } elseif {[regexp {^clknet_[0-9].*_(clock_trunk_regs|clk_half|clk_qtr)$} $name] && [drives_registers $net]} {
+    lappend queue $net
+  }
 }
 while {[llength $queue]} {
   set net [lindex $queue 0]

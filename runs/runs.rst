@@ -219,3 +219,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 58.8% final
      - 57,181 placed, 4,288 hold buffers
      - r18_disable_close.rst
+   * - 19
+     - e1a5f0c's RTL (the chip reset clears the core reset steps after three edges) with run 18's flow, signed off at afc4656, 12 threads
+     - whole sign-off and own checks, SIGNOFF FAIL (clocks: 69.0 ps clock-pin slew at TT on two pins of the qtr reset synchronizer); own checks 15 of 15
+     - +6.1 (sign-off, SS)
+     - 0
+     - +3.5 ps at FF (func and shift)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 58.9% final
+     - 57,026 placed, 4,660 hold buffers
+     - r19_chip_reset_steps.rst

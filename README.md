@@ -17,10 +17,13 @@ in facing pairs on the north edge, with the logic between them.
 
 ## Status
 
-**The current RTL is signed off.** Run 18 (`runs/r18_disable_close.rst`) gave **SIGNOFF PASS**
-(29 passed) with `make signoff NUM_CORES=12 ROUTE_CORES=12` at commit 1b8a09a, and the
-project's own checks passed 15 of 15 in the same command. The figures below come from that
-run. The release bars (`--release`) have not been run on it.
+**The current RTL is not yet signed off.** Its layout, run 19 (`runs/r19_chip_reset_steps.rst`),
+gave **SIGNOFF FAIL** with `make signoff NUM_CORES=12 ROUTE_CORES=12` at commit afc4656: 28
+checks passed and `clocks` failed, with two clock pins of the qtr reset synchronizer at 69.0 ps
+of slew at TT against 60. The clock stage now cuts that net, and run 20 lays the block out again
+from the clock stage. The figures below come from run 18 (`runs/r18_disable_close.rst`,
+SIGNOFF PASS at commit 1b8a09a), whose RTL differs from the current one only in when the chip
+reset clears the core reset steps.
 
 The current RTL differs from release 1.1's at seven points, each mended at its cause and each
 with a test that fails before the mend:
@@ -52,9 +55,10 @@ release that passed `signoff run signoff/sesia_fcp.toml --release`; it has relea
 | first ECO (planned as release 1.2), run 15 | its stages and patches stay in `eco/` and run at commit 354ad40 | not signed off (routing, drc, equiv); deferred |
 | mended RTL, run 16 | 7be32d8 | SIGNOFF FAIL (slack, clocks) |
 | mended RTL, run 17 | e7e18b9 | SIGNOFF PASS (`--release` not completed) |
-| current RTL, run 18 | 1b8a09a | SIGNOFF PASS (`--release` not run) |
+| previous RTL, run 18 | 1b8a09a | SIGNOFF PASS (`--release` not run) |
+| current RTL, run 19 | afc4656 | SIGNOFF FAIL (clocks: clock-pin slew on two pins) |
 
-| target (the specification's) | run 18, current RTL | release 1.1, run 14 | from |
+| target (the specification's) | run 18, previous RTL | release 1.1, run 14 | from |
 |---|---|---|---|
 | 800 MHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +5.0 ps at SS, +299.5 at TT, +332.6 at FF; shift +4.54 ns | +5.9 ps, +303.2, +333.4; shift +4.38 ns | sign-off |
 | hold 10 ps uncertainty, also at FF | func +12.8 ps at SS, +11.9 at TT, +8.0 at FF; shift +12.6, +10.7, +8.0 | func +14.0, +12.9, +8.9; shift +15.6, +12.1, +9.2 | sign-off |
