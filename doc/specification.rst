@@ -528,7 +528,11 @@ far half gets a ``BUFx12f`` of its own from the same parent net. Both halves
 are then judged again, until no leaf spans more than 45 um: in run 11, which
 cut each leaf once, the near half of one cut leaf still reached 64.0 ps at TT
 on three clock pins, and in run 16, which cut only ``clk_core`` leaves, a
-``clk_half`` leaf of 65.5 um reached 77.7 ps.
+``clk_half`` leaf of 65.5 um reached 77.7 ps. A register leaf is any net of
+the three trees that drives a register, whatever its name. With few sinks the
+tree builder hangs registers straight from a level net, and in run 19 the
+``clk_qtr`` net ``clknet_2_0_0_clk_qtr`` drove 11 registers over 111.6 um
+without being cut, so the qtr reset synchronizer saw 69.0 ps at TT.
 
 Each cut adds a load to the branch net above the leaf. In run 16 the last
 H-tree level of ``clk_core`` then drove 13 to 25 buffers over 53 to 97 um,
