@@ -230,3 +230,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 58.9% final
      - 57,026 placed, 4,660 hold buffers
      - r19_chip_reset_steps.rst
+   * - 20
+     - run 19's RTL and placement with the clock stage judging every tree net that drives a register, signed off at 4518d74, 12 threads
+     - whole sign-off and own checks, SIGNOFF FAIL (electrical: one net at 0.333 ns of signal slew at SS); own checks 15 of 15
+     - +10.5 (sign-off, SS)
+     - 0
+     - +4.9 ps at FF (shift), +5.1 (func)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 58.9% final
+     - 57,007 placed, 4,635 hold buffers
+     - r20_register_nets.rst
