@@ -1040,10 +1040,13 @@ Timing repair
 
 Repair works to the SDC's limits with margins of the flow's own
 (``flow/settings.tcl``): 15% under the slew limit and 10% under the
-capacitance limit, a fanout limit of 32, 10 ps of setup and 15 ps of hold.
+capacitance limit, a fanout limit of 16, 10 ps of setup and 15 ps of hold.
 Sign-off reads only Liberty's limits; the fanout limit is the flow's, because
-in run 11 one ``BUFx6f`` that setup repair had left with 102 loads reached
-0.364 ns of slew at SS once routed, which no flavour swap could mend. Slew,
+a net with many loads spread wide gets more slew from its routed wire than
+the global routes estimate, and no flavour swap mends it: in run 11 one
+``BUFx6f`` that setup repair had left with 102 loads reached 0.364 ns at SS,
+and at a limit of 32 run 20 left one ``BUFx5`` with 27 loads at 0.333 ns
+(0.272 ns on the global routes). Slew,
 capacitance and fanout are repaired once more on the global routes after the
 setup repair there, since setup repair can take buffers out.
 

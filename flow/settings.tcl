@@ -69,15 +69,16 @@ set clock_wire_layer M5
 set place_density 0.60
 set setup_repair_margin 10
 # repair_design works to these margins (percent) under the slew and
-# capacitance limits: run 10 left 40 pins at SS between 0.320 and 0.332 ns
-# at 0, and run 11 at 10 left one net at 0.364 ns after detailed routing.
+# capacitance limits, because a routed wire gives more slew than the global
+# routes estimate: up to 22% more on a net of 27 loads spread over 80 um.
 set repair_slew_margin 15
 set repair_cap_margin 10
-# Fanout limit of the flow's repair (not of sign-off, which reads Liberty's):
-# in run 11 one BUFx6f drove 102 pins, and its routed wire gave 0.364 ns of
-# slew at SS (limit 0.32), which no flavour swap could mend. The synthesized
-# netlist has no signal net above 24 loads but the clocks and test_mode.
-set repair_max_fanout 32
+# Fanout limit of the flow's repair (not of sign-off, which reads Liberty's).
+# A net with many loads spread wide gets a long routed wire whose slew no
+# flavour swap can mend; at most 16 loads keep it short. The synthesized
+# netlist has one signal net above 16 loads, so the limit binds mainly the
+# nets that repair builds.
+set repair_max_fanout 16
 # Port buffers: the clock ports stay as they are; test_mode gets a strong
 # buffer at its pin, and every other input that reaches logic directly after
 # placement repair gets a port buffer.
