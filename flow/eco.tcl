@@ -19,7 +19,8 @@
 #                     before the latest clock pin goes from LVT to RVT
 #   ECO_PASS = WC     reads eco_CLOCK.odb and eco.spef; setup misses at SS get
 #                     faster cells on their paths, pins over the slew limit a
-#                     faster driver, hold misses at SS slower cells; the SS
+#                     faster driver, hold misses at SS slower cells (input
+#                     port buffers included); the SS
 #                     setup slack of every cell that a hold swap could slow is
 #                     written for the next pass
 #   ECO_PASS = BC     reads eco_WC.odb; hold misses at FF get slower cells,
@@ -141,9 +142,30 @@ proc swappable {inst_name master} {
   return 1
 }
 
+# An input port buffer (a BUF whose input is a port's net) may go one
+# flavour slower for hold alone. Its wire to the port is the longest on its
+# path, and a shift-mode hold miss there (a scan_in port against the first
+# register of its chain) has no other cell to slow. The swap is made in the
+# database (swapMaster), not through the timer's replace_cell, which stopped
+# OpenSTA on an assertion for a cell on a port's net.
+proc port_hold_swappable {inst_name master} {
+  global clock_insts
+  if {[dict exists $clock_insts $inst_name]} { return 0 }
+  if {[string match u_clock_gen/* $inst_name]} { return 0 }
+  if {![regexp {^BUF} $master]} { return 0 }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [llength [$net getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
 # Data-path cells of a path end, between its startpoint and its endpoint, as
-# {instance master output-pin} lists
-proc path_cells {path_end} {
+# {instance master output-pin} lists; with ports = 1, input port buffers
+# too (for hold)
+proc path_cells {path_end {ports 0}} {
   set path [$path_end path]
   set pins [$path pins]
   set start [get_property $path_end startpoint]
@@ -160,7 +182,7 @@ proc path_cells {path_end} {
     set cell [get_cells -of_objects $pin]
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
-    if {![swappable $name $master]} { continue }
+    if {![swappable $name $master] && !($ports && [port_hold_swappable $name $master])} { continue }
     lappend cells [list $name $master $pin]
   }
   return $cells
@@ -176,7 +198,11 @@ proc swap_cell {name target why {cell ""}} {
   # Written before the swap, so that the report shows a swap that stops the run
   puts $report "swap $why $name $from -> $target"
   flush $report
-  replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  if {[port_hold_swappable $name $from]} {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $target]
+  } else {
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+  }
   incr swaps
 }
 
@@ -231,7 +257,7 @@ proc mend_hold {} {
     set done [dict create]
     set left {}
     foreach path_end $ends {
-      set cells [path_cells $path_end]
+      set cells [path_cells $path_end 1]
       set shared 0
       foreach c $cells { if {[dict exists $done [lindex $c 0]]} { set shared 1 } }
       # A path through a cell swapped in this round is judged again in the next
@@ -402,7 +428,7 @@ if {$pass eq "CLOCK"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![swappable $name $master] || [swap_target $master slower] eq ""} { continue }
+    if {!([swappable $name $master] || [port_hold_swappable $name $master]) || [swap_target $master slower] eq ""} { continue }
     set worst 1e9
     foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
       set s [get_property $pin slack_max]
