@@ -61,34 +61,34 @@ set_load 10 [all_outputs]
 # Each budget counts from the mean clock arrival at the registers.
 
 # West edge: ingress link and credit return
-set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -max 1100 [get_ports noc_* -filter "direction == input"]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -min 0 [get_ports noc_* -filter "direction == input"]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -max 1100 [get_ports noc_* -filter "direction == output"]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -min 0 [get_ports noc_* -filter "direction == output"]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -max 1100 [get_ports noc_* -filter "direction == input"]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -min 0 [get_ports noc_* -filter "direction == input"]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -max 1100 [get_ports noc_* -filter "direction == output"]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -min 0 [get_ports noc_* -filter "direction == output"]
 
 # East edge: egress to the MAC
-set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -max 500 [get_ports mac_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -min 0 [get_ports mac_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -max 500 [get_ports mac_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -min 0 [get_ports mac_*]
 
 # North edge: AXI4-Lite and the chip time base
-set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -max 1250 [get_ports axi_* -filter "direction == input"]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -min 0 [get_ports axi_* -filter "direction == input"]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -max 1250 [get_ports axi_* -filter "direction == output"]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[347]$_DFF_P_/CLK}] -min 0 [get_ports axi_* -filter "direction == output"]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_slot_tracker/sample_count[10]$_DFF_P_/CLK}] -max 2500 [get_ports time_*]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_slot_tracker/sample_count[10]$_DFF_P_/CLK}] -min 0 [get_ports time_*]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -max 1250 [get_ports axi_* -filter "direction == input"]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -min 0 [get_ports axi_* -filter "direction == input"]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -max 1250 [get_ports axi_* -filter "direction == output"]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_ingress/input_data[392]$_DFF_P_/CLK}] -min 0 [get_ports axi_* -filter "direction == output"]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_slot_tracker/sample_count[17]$_DFF_P_/CLK}] -max 2500 [get_ports time_*]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_slot_tracker/sample_count[17]$_DFF_P_/CLK}] -min 0 [get_ports time_*]
 
 # Other ports, at 40% of clk_core
-set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -max 500 [get_ports {spine_sync scan_in[*]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -min 0 [get_ports {spine_sync scan_in[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -max 500 [get_ports scan_out[*]]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out[*]]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -max 500 [get_ports {spine_sync scan_in[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {spine_sync scan_in[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -max 500 [get_ports scan_out[*]]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out[*]]
 
 # Resets
 # The three resets keep the 40% input delay of an untimed port, so that every
 # input has a clock.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -max 500 [get_ports {core_rst_n half_rst_n qtr_rst_n}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/op_data[31]$_DFFE_PP_/CLK}] -min 0 [get_ports {core_rst_n half_rst_n qtr_rst_n}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -max 500 [get_ports {core_rst_n half_rst_n qtr_rst_n}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_regs/g_circuit[4].size[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {core_rst_n half_rst_n qtr_rst_n}]
 # A reset pin may change at any time. In functional mode it reaches only the D
 # input of the first flop of its domain's synchronizer, and both assertion and
 # release pass both flops, so every register behind sees the reset change on
