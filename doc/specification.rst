@@ -1042,11 +1042,9 @@ Repair works to the SDC's limits with margins of the flow's own
 (``flow/settings.tcl``): 15% under the slew limit and 10% under the
 capacitance limit, a fanout limit of 16, 10 ps of setup and 15 ps of hold.
 Sign-off reads only Liberty's limits; the fanout limit is the flow's, because
-a net with many loads spread wide gets more slew from its routed wire than
-the global routes estimate, and no flavour swap mends it: in run 11 one
-``BUFx6f`` that setup repair had left with 102 loads reached 0.364 ns at SS,
-and at a limit of 32 run 20 left one ``BUFx5`` with 27 loads at 0.333 ns
-(0.272 ns on the global routes). Slew,
+a net with many loads spread wide gets more slew from its routed wire than the
+global routes estimate (up to 22% more, on a net of 27 loads over 80 um), and
+no flavour swap mends it. Slew,
 capacitance and fanout are repaired once more on the global routes after the
 setup repair there, since setup repair can take buffers out.
 
@@ -1098,11 +1096,14 @@ stage). Two more passes then mend hold in shift mode, with the shift SDC, at
 SS and at FF, under the same guard on each cell's func SS setup slack.
 Sequential cells, clock gates, the clock generator, every cell on
 a clock net and every cell with an input on a port's net keep their flavour
-(in run 12 a swap of the buffer behind a ``scan_in`` port stopped the timer on
-an assertion), with one exception: a data register that drives a pin over the
-slew limit at SS may go one flavour faster (in run 12 a ``SDFHx1`` drove a
-100 um net to an ``XOR2x2`` at 0.327 ns). Its clock pin keeps its shape, and
-the hold passes that follow judge its faster clock-to-output. A last pass at SS reports the result. A miss
+(the timer's cell swap stops on an assertion for a cell on a port's net), with
+two exceptions. A data register that drives a pin over the slew limit at SS
+may go one flavour faster (an ``SDFHx1`` driving a 100 um net); its clock pin
+keeps its shape, and the hold passes that follow judge its faster
+clock-to-output. An input port buffer (a ``BUF`` on a port's net) may go one
+flavour slower for hold, swapped in the database rather than through the
+timer: its wire to the port is the longest on its path, and a ``scan_in``
+path into the first register of a chain has no other cell to slow. A last pass at SS reports the result. A miss
 that no swap can mend is listed in the pass's report, since the stage adds
 no cell: an incremental detailed route of the whole block crashed on this
 database.

@@ -241,3 +241,14 @@ overflow and DRC count only after routing, so those columns read "not run" until
      - 115.56 x 231.12, 58.9% final
      - 57,007 placed, 4,635 hold buffers
      - r20_register_nets.rst
+   * - 21
+     - run 19's RTL from synthesis with the repair fanout limit at 16 and input port buffers in the ECO's hold swaps, signed off at 96385e8, 7 threads
+     - whole sign-off and own checks, SIGNOFF PASS, 29 passed; own checks 15 of 15
+     - +10.2 (sign-off, SS)
+     - 0
+     - +3.8 ps at FF (shift), +4.1 (func)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 115.56 x 231.12, 59.2% final
+     - 58,149 placed, 4,514 hold buffers
+     - r21_repair_fanout.rst

@@ -9,23 +9,19 @@ slot tracker follows the chip time base. The block is one flat level, `sesia_fcp
 800 MHz with 39 circuits, eight SRAM macros and three related clocks (`clk_core`, `clk_half`,
 `clk_qtr`) in two modes (`func`, `shift`).
 
-<img src="runs/images/r20_final.png" width="200" alt="routed sesia_fcp">
+<img src="runs/images/r21_final.png" width="200" alt="routed sesia_fcp">
 
-The picture is the final database of run 20, the latest layout of the current RTL: the four data banks
+The picture is the final database of run 21, the signed-off layout of the current RTL: the four data banks
 stand in a row of mirrored pairs on the south edge, and the check-bit, tag and calendar macros
 in facing pairs on the north edge, with the logic between them.
 
 ## Status
 
-**The current RTL is not yet signed off.** Its latest layout, run 20
-(`runs/r20_register_nets.rst`), gave **SIGNOFF FAIL** with `make signoff NUM_CORES=12
-ROUTE_CORES=12` at commit 4518d74: every check passed but `electrical`, where eight to ten pins
-of one net (a 27-load term of the circuit register write decode) reach 0.333 ns of signal slew
-at SS against 0.32. The run before it, run 19 (`runs/r19_chip_reset_steps.rst`, commit afc4656),
-failed `clocks` on two clock pins of the qtr reset synchronizer; the clock stage now cuts that
-net, and run 20 passed `clocks`. The figures below come from run 20, beside run 18
-(`runs/r18_disable_close.rst`, SIGNOFF PASS at commit 1b8a09a), the last signed-off layout,
-whose RTL differs from the current one only in when the chip reset clears the core reset steps.
+**The current RTL is signed off.** Its layout, run 21 (`runs/r21_repair_fanout.rst`), gave
+**SIGNOFF PASS** (29 passed) with `make signoff NUM_CORES=7 ROUTE_CORES=7` at commit 96385e8,
+and the project's own checks passed in the same command. The figures below come from run 21,
+beside run 18 (`runs/r18_disable_close.rst`, SIGNOFF PASS at commit 1b8a09a), whose RTL differs
+from the current one only in when the chip reset clears the core reset steps.
 
 The current RTL differs from release 1.1's at seven points, each mended at its cause and each
 with a test that fails before the mend:
@@ -60,20 +56,21 @@ release that passed `signoff run signoff/sesia_fcp.toml --release`; it has relea
 | previous RTL, run 18 | 1b8a09a | SIGNOFF PASS (`--release` not run) |
 | current RTL, run 19 | afc4656 | SIGNOFF FAIL (clocks: clock-pin slew on two pins) |
 | current RTL, run 20 | 4518d74 | SIGNOFF FAIL (electrical: signal slew on one net) |
+| current RTL, run 21 | 96385e8 | SIGNOFF PASS (`--release` not run) |
 
-| target (the specification's) | run 20, current RTL (not signed off) | run 18, previous RTL (signed off) | from |
+| target (the specification's) | run 21, current RTL (signed off) | run 18, previous RTL (signed off) | from |
 |---|---|---|---|
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +10.5 ps at SS, +331.2 at TT, +367.3 at FF; shift +4.52 ns | +5.0 ps, +299.5, +332.6; shift +4.54 ns | sign-off |
-| hold 10 ps uncertainty, also at FF | func +12.9 ps at SS, +12.5 at TT, +5.1 at FF; shift +10.8, +12.0, +4.9 | func +12.8, +11.9, +8.0; shift +12.6, +10.7, +8.0 | sign-off |
-| about 50,000 placed cells | 57,007 placed (52,734 synthesized, 8,706 registers), 4,635 hold buffers | 57,181 placed (53,608, 8,703), 4,288 | sign-off, flow log |
-| SLVT at most 32% of cells | 2.16% (RVT 6.42%) | 0.97% (RVT 6.33%) | `make check-vt-share` |
-| twice as tall as wide, 54% starting utilization | core 115.56 x 231.12 um, die 117.72 x 235.44 um; 58.9% final | the same; 58.8% | sign-off, `scripts/check_floorplan.tcl` |
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, extracted | setup +10.2 ps at SS, +343.6 at TT, +376.6 at FF; shift +4.54 ns | +5.0 ps, +299.5, +332.6; shift +4.54 ns | sign-off |
+| hold 10 ps uncertainty, also at FF | func +8.3 ps at SS, +7.5 at TT, +4.1 at FF; shift +8.8, +6.4, +3.8 | func +12.8, +11.9, +8.0; shift +12.6, +10.7, +8.0 | sign-off |
+| about 50,000 placed cells | 58,149 placed (52,734 synthesized, 8,706 registers), 4,514 hold buffers | 57,181 placed (53,608, 8,703), 4,288 | sign-off, flow log |
+| SLVT at most 32% of cells | 1.39% (RVT 6.39%) | 0.97% (RVT 6.33%) | `make check-vt-share` |
+| twice as tall as wide, 54% starting utilization | core 115.56 x 231.12 um, die 117.72 x 235.44 um; 59.2% final | the same; 58.8% | sign-off, `scripts/check_floorplan.tcl` |
 | signals on M1 to M7 | M2 to M7 | M2 to M7 | sign-off routing |
-| insertion under 350 ps (clk_core), 420 ps (divided) | clk_core 333.3 ps, clk_half 317.9, clk_qtr 303.9 at SS | clk_core 316.0 ps, clk_half 307.9, clk_qtr 303.7 at SS | `make check-clock-skew` |
-| skew under 80 ps in a domain and across each crossing pair | clk_core 64.1 ps, clk_half 51.6, clk_qtr 22.8 at SS; crossings -37.4 to 39.1; shift 69.0 at SS, 71.1 at FF | clk_core 47.3 ps, clk_half 56.0, clk_qtr 15.9 at SS; crossings -43.0 to 46.4; shift 76.5 at SS, 59.6 at FF | `make check-clock-skew` |
-| clock-pin slew at most 60 ps at TT | 56.0 ps | 36.8 ps | sign-off clocks |
-| signal slew at most 0.32 ns | **0.333 ns at SS, 0.325 at TT, 0.329 at FF (missed, one net)** | 0.293 ns at SS, 0.282 at TT, 0.286 at FF | sign-off electrical |
-| static IR drop under 3% per rail | VDD 1.67%, VSS 1.50% | VDD 1.09%, VSS 0.96% | sign-off |
+| insertion under 350 ps (clk_core), 420 ps (divided) | clk_core 323.9 ps, clk_half 315.7, clk_qtr 304.6 at SS | clk_core 316.0 ps, clk_half 307.9, clk_qtr 303.7 at SS | `make check-clock-skew` |
+| skew under 80 ps in a domain and across each crossing pair | clk_core 45.6 ps, clk_half 53.2, clk_qtr 23.6 at SS; crossings -35.7 to 32.4; shift 64.1 at SS, 58.6 at FF | clk_core 47.3 ps, clk_half 56.0, clk_qtr 15.9 at SS; crossings -43.0 to 46.4; shift 76.5 at SS, 59.6 at FF | `make check-clock-skew` |
+| clock-pin slew at most 60 ps at TT | 40.5 ps | 36.8 ps | sign-off clocks |
+| signal slew at most 0.32 ns | 0.296 ns at SS, 0.210 at TT, 0.209 at FF | 0.293 ns at SS, 0.282 at TT, 0.286 at FF | sign-off electrical |
+| static IR drop under 3% per rail | VDD 1.64%, VSS 1.28% | VDD 1.09%, VSS 0.96% | sign-off |
 | DRC and LVS | router 0 markers, DRC clean, LVS traced clean | the same | sign-off |
 | ingress and egress 204.8 Gb/s | 204.8 and 204.8 | 204.8 and 204.8 | bench, `+test=workload` |
 | slot boundary to first flit at most 12 core cycles | 2 | 2 | bench |
@@ -94,21 +91,19 @@ test_mode wire, clock trees with their rules kept through routing, wide leaves o
 (every tree net that drives a register) cut until none spans 45 um and crowded branch nets cut until none has more than 10 loads or
 spans 60 um, the divided roots beside their muxes, chains stitched by clock leaf after the
 tree, hold repaired one corner at a time in func and in shift mode with more margin on clock
-crossings and once more on the global routes, an ECO by flavour swaps that keeps every wire
-(with a first pass that slows clock leaves more than 72 ps early), fill and GDS. The hand-off
+crossings and once more in func mode on the global routes, an ECO by flavour swaps that keeps every wire
+(with a first pass that slows clock leaves more than 72 ps early, and input port buffers among the cells that hold may slow), fill and GDS. The hand-off
 views that chip integration reads are committed in `handoff/` (LEF, Liberty and plain SDC for
-each mode and corner, pin order, scan chains), written from run 20's database, and sign-off's
-rebuilt check compares them with each build (15 of 15 in run 20). Release 1.1's views are in
+each mode and corner, pin order, scan chains), written from run 21's database, and sign-off's
+rebuilt check compares them with each build (15 of 15 in run 21). Release 1.1's views are in
 its tag. The four-state checks run on the RTL and on a generic gate netlist beside it.
 
-Open: the current RTL has no signed-off layout. Run 20 misses the signal slew limit on one net
-(`net4724`, a `BUFx5` from the placement stage's repair driving 27 `OR3x1` inputs over 80 um
-at 0.333 ns at SS), which no flavour swap mends; the next layout must start from placement with
-a lower fanout limit or a larger slew margin in the flow's repair, and neither has been run.
-The release bars (`--release`) have not been run on runs 18 to 20; release 1.1 is the last
-release that passed them. Hold at FF is the thinnest margin of run 20 (+4.9 ps in shift mode, +5.1 ps in
-func). The shift-mode skew is 69.0 ps at SS and 71.1 ps at FF against the limit of 80, and the
-`clk_core` insertion at SS is 333.3 ps against 350. Mutants 104 and 108 survive and
+Open: the release bars (`--release`) have not been run on runs 18 to 21; release 1.1 is the last
+release that passed them. Hold at FF is the thinnest margin of run 21 (+3.8 ps in shift mode, +4.1 ps in
+func), both on the path from the `scan_in[1]` port to the first register of its chain. That
+path read some 25 ps less hold slack once routed than on the global routes, for a cause not yet
+traced, and the ECO mended its miss (-5.3 ps at SS in shift mode) by slowing its port buffer. The
+setup margin at SS is +10.2 ps, and the `clk_core` insertion at SS is 323.9 ps against 350. Mutants 104 and 108 survive and
 are argued equivalent at the pins, not proved. A core or chip reset still cuts a packet on the
 `mac_` pins without a mark, possibly between the two flits of a word, and drops an owed close
 (interface document and integration notes). The bench is written and signed off for 39
