@@ -1151,7 +1151,7 @@ later, and so did the tests ``reset_edges``, ``reset_write``,
 release 1.1's RTL, ``walk_reads``, ``disable_close``, which fails on the
 RTL before the close at a disable, and ``chip_reset_edges``, which fails on
 the RTL whose chip reset cleared the steps at once. The results below are
-those of run 20.
+those of run 21's sign-off.
 
 .. list-table::
    :header-rows: 1
